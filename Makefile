@@ -26,24 +26,25 @@ SUPPLY_LAYER := met5
 export FLOW_HOME PDK_ROOT THREADS FLOW_DIR REPORTS SIGNAL_LAYERS SUPPLY_LAYER
 export SRAM_FLOW_LIB := $(FLOW_DIR)/views/$(SRAM)_flow.lib
 
-.PHONY: synth floorplan place groute flow-ci check-floorplan check-floorplan-ci check-structure-ci check-floorplan-self-test FORCE
+.PHONY: synth floorplan place cts groute route final gds views flow-ci check-floorplan check-floorplan-ci check-structure-ci check-floorplan-self-test FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
 floorplan: $(FLOW_DIR)/2_4_taps.odb
 place: $(FLOW_DIR)/3_place_dp.odb $(REPORTS)/3_place_timing.rpt $(REPORTS)/3_place.png
 
-# CI stops after global placement and judges that database
-flow-ci: $(FLOW_DIR)/3_place_gp.odb
-	@echo "flow-ci: checking constraints, macros and supplies on 3_place_gp.odb"
-	@STAGE_DB=$(FLOW_DIR)/3_place_gp.odb $(OPENROAD) flow/ci_check.tcl > $(LOGS)/ci_check.log 2>&1 \
+# CI stops after global placement and scan stitching, and judges that
+# database
+flow-ci: $(FLOW_DIR)/3_place_stitch.odb $(SRAM_ANTENNA_LEF)
+	@echo "flow-ci: checking constraints, macros and supplies on 3_place_stitch.odb"
+	@STAGE_DB=$(FLOW_DIR)/3_place_stitch.odb $(OPENROAD) flow/ci_check.tcl > $(LOGS)/ci_check.log 2>&1 \
 	  || { tail -n 30 $(LOGS)/ci_check.log; exit 1; }
 	@grep '^ci_check' $(LOGS)/ci_check.log
 
-# CI holds the globally placed database to the same targets, and shows the
-# check failing on an SRAM moved in memory
-check-floorplan-ci: $(FLOW_DIR)/3_place_gp.odb
-	CHECK_DB=$(FLOW_DIR)/3_place_gp.odb $(OPENROAD) scripts/check_floorplan.tcl
-	CHECK_DB=$(FLOW_DIR)/3_place_gp.odb CHECK_SELF_TEST=1 $(OPENROAD) scripts/check_floorplan.tcl
+# CI holds the globally placed and stitched database to the same targets,
+# and shows the check failing on an SRAM moved and a chain cut in memory
+check-floorplan-ci: $(FLOW_DIR)/3_place_stitch.odb
+	CHECK_DB=$(FLOW_DIR)/3_place_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_DIR)/3_place_stitch.odb CHECK_SELF_TEST=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # The configuration SRAMs' input registers have no asynchronous reset, and
 # the same trace on a history SRAM must fail
@@ -84,6 +85,24 @@ $(SRAM_FLOW_LIB): $(STAMPS)/views.sha256
 	@mkdir -p $(@D)
 	sed '/max_transition *: *0\.04 *;/d' $(SRAM_LIB) > $@
 
+# The same view under a second library name, for the fast corner, since a
+# session loads a library name only once
+export SRAM_FLOW_LIB_FAST := $(FLOW_DIR)/views/$(SRAM)_flow_fast.lib
+$(SRAM_FLOW_LIB_FAST): $(SRAM_FLOW_LIB)
+	sed '1,/^ *library *(/s/^\( *library *(\)\([^)]*\))/\1\2_fast)/' $< > $@
+	grep -q '^ *library *(.*_fast)' $@
+
+# SRAM LEF with a gate area on each input, which the kit's copy lacks, so
+# that antenna checks see the wires into the SRAMs
+SRAM_LEF := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lef/$(SRAM).lef
+export SRAM_ANTENNA_LEF := $(FLOW_DIR)/views/$(SRAM)_antenna.lef
+$(SRAM_ANTENNA_LEF): $(STAMPS)/views.sha256
+	@mkdir -p $(@D)
+	sed 's/^\( *\)DIRECTION INPUT ;/&\n\1ANTENNAGATEAREA 0.06 ;/' $(SRAM_LEF) > $@
+	test $$(grep -c 'ANTENNAGATEAREA 0.06' $@) -eq $$(grep -c 'DIRECTION INPUT' $(SRAM_LEF))
+
+views: $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(SRAM_ANTENNA_LEF)
+
 # Synthesis in ORFS
 $(eval $(call stamp,synth,$(RTL) flow/config.mk $(SRAM_FLOW_LIB)))
 $(FLOW_DIR)/1_synth.v: $(STAMPS)/synth.sha256
@@ -122,17 +141,64 @@ $(eval $(call stamp,3_place_gp,$(FLOW_DIR)/2_4_taps.odb flow/global_place.tcl fl
 $(FLOW_DIR)/3_place_gp.odb: $(STAMPS)/3_place_gp.sha256
 	$(call run_stage,global_place)
 
+# Scan chains stitched by location
+$(eval $(call stamp,3_place_stitch,$(FLOW_DIR)/3_place_gp.odb flow/stitch.tcl flow/fanout_tree.tcl))
+$(FLOW_DIR)/3_place_stitch.odb: $(STAMPS)/3_place_stitch.sha256
+	$(call run_stage,stitch)
+
 # Buffering and detailed placement
-$(eval $(call stamp,3_place_dp,$(FLOW_DIR)/3_place_gp.odb flow/detail_place.tcl flow/views.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,3_place_dp,$(FLOW_DIR)/3_place_stitch.odb flow/detail_place.tcl flow/fanout_tree.tcl flow/views.tcl $(CONSTRAINTS)))
 $(FLOW_DIR)/3_place_dp.odb: $(STAMPS)/3_place_dp.sha256
 	$(call run_stage,detail_place)
 
-# Global routing of the placed design
-$(eval $(call stamp,4_grt,$(FLOW_DIR)/3_place_dp.odb flow/global_route.tcl flow/views.tcl $(CONSTRAINTS)))
-$(FLOW_DIR)/4_grt.odb: $(STAMPS)/4_grt.sha256
+# Clock trees and timing repair at both corners
+$(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place_dp.odb flow/cts.tcl flow/corners.tcl flow/legalize.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
+$(FLOW_DIR)/4_cts.odb: $(STAMPS)/4_cts.sha256
+	$(call run_stage,cts)
+
+# Global routing, repair on routed parasitics and antenna repair
+$(eval $(call stamp,5_1_grt,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl flow/legalize.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
+$(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha256
 	$(call run_stage,global_route)
 
-groute: $(FLOW_DIR)/4_grt.odb
+# Detailed routing on met1 to met4
+$(eval $(call stamp,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl))
+$(FLOW_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.sha256
+	$(call run_stage,detail_route)
+
+# Filler cells, metal fill and the final database, DEF and netlist
+$(eval $(call stamp,6_final,$(FLOW_DIR)/5_2_route.odb flow/final.tcl))
+$(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final.sha256
+	$(call run_stage,final)
+
+# GDS
+# KLayout finds the LEFs of its technology file relative to the DEF, so the
+# technology file is generated for the DEF's own folder.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+SRAM_VIEWS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+$(FLOW_DIR)/klayout.lyt: $(PLATFORM_DIR)/sky130hd.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_VIEWS)/lef/$(SRAM).lef \
+	  --reference-dir $(CURDIR)/$(FLOW_DIR) --map-files $(wildcard $(PLATFORM_DIR)/*map)
+
+$(eval $(call stamp,6_final_gds,$(FLOW_DIR)/6_final.odb $(PLATFORM_DIR)/sky130hd.lyt))
+$(FLOW_DIR)/6_final.gds: $(STAMPS)/6_final_gds.sha256 $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/klayout.lyt
+	@echo "gds: streaming $@"
+	@start=$$(date +%s); \
+	klayout -zz -rd design_name=salp_pfb -rd in_def=$(FLOW_DIR)/6_final.def \
+	  -rd in_files="$(wildcard $(PLATFORM_DIR)/gds/*.gds) $(SRAM_VIEWS)/gds/$(SRAM).gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FLOW_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 \
+	  || { tail -n 30 $(LOGS)/gds.log; echo "gds: FAILED, see $(LOGS)/gds.log"; exit 1; }; \
+	if grep -qi "warning" $(LOGS)/gds.log; then grep -i warning $(LOGS)/gds.log | head; fi; \
+	echo "gds: done in $$(( $$(date +%s) - start )) s"
+
+gds: $(FLOW_DIR)/6_final.gds
+
+cts: $(FLOW_DIR)/4_cts.odb
+groute: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_2_route.odb
+final: $(FLOW_DIR)/6_final.odb
 
 # Placed timing at the slow corner
 $(eval $(call stamp,3_place_timing,$(FLOW_DIR)/3_place_dp.odb flow/report_timing.tcl flow/views.tcl $(CONSTRAINTS)))

@@ -1,7 +1,8 @@
 # Buffering and detailed placement
 
-read_db $::env(FLOW_DIR)/3_place_gp.odb
+read_db $::env(FLOW_DIR)/3_place_stitch.odb
 source flow/views.tcl
+source flow/fanout_tree.tcl
 read_sdc constraints/flow.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
@@ -10,14 +11,43 @@ set block [ord::get_db_block]
 # Keep probe and low-power cells out of repair
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 
+# Remove the buffers that synthesis left on constants
+# The configuration write data's unused top bits (cfg_din[29:24]) reach four
+# SRAMs through one buffer each, which repair_design leaves alone because its
+# input is constant; the slew reached 4 ns. Without the buffers each SRAM pin
+# gets a tie cell of its own below.
+set tie_buffers {}
+foreach inst [$block getInsts] {
+  if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL"} continue
+  foreach term [$input getITerms] {
+    if {[$term isOutputSignal] && [[[$term getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1"} {
+      lappend tie_buffers [$inst getName]
+    }
+  }
+}
+puts "detail_place: [llength $tie_buffers] buffers on constants removed"
+if {[llength $tie_buffers] > 0} {
+  remove_buffers {*}$tie_buffers
+}
+
 # Give each tie load a tie cell of its own, so that no constant net spans
 # the die (the coefficient SRAMs' write masks are tied high)
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer the ports
 estimate_parasitics -placement
 buffer_ports -buffer_cell sky130_fd_sc_hd__buf_2
+
+# Build the scan enable's tree
+# repair_design strings buffers along the 5,500 SCE loads one after another,
+# 12 ns end to end, so the net gets a balanced tree first.
+set scan_enable [[[lindex [[$block findNet scan_en] getITerms] 0] getInst] findITerm X]
+build_fanout_tree [[$scan_enable getNet] getName] 24 12 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_16
+
+# Repair slew, capacitance and fanout
 repair_design
 
 # Collect the buffers that a net passes through on its way to registers

@@ -1,9 +1,28 @@
 # Global routing
 
-read_db $::env(FLOW_DIR)/3_place_dp.odb
-source flow/views.tcl
-read_sdc constraints/func.sdc
+read_db $::env(FLOW_DIR)/4_cts.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/flow.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/legalize.tcl
+set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
+set block [ord::get_db_block]
+
+# Give the SRAM inputs a gate area
+# The SRAM's LEF has no antenna values, so the checker would pass any wire
+# into it. Each input pin gets the 0.06 um2 of the run-time LEF copy that
+# sign-off reads, and antenna repair then treats the pin like a gate.
+foreach master [[$block getDb] getLibs] {
+  foreach cell [$master getMasters] {
+    if {[$cell getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
+    foreach mterm [$cell getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+        $mterm addGateAreaEntry 0.06 NULL
+      }
+    }
+  }
+}
 
 # Signals on met1 to met4, clocks on the two upper ones
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
@@ -15,5 +34,35 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # Route and keep the congestion of every layer
-global_route -congestion_report_file $::env(REPORTS)/4_grt_congestion.rpt -allow_congestion -verbose
-write_db $::env(FLOW_DIR)/4_grt.odb
+pin_access
+global_route -congestion_report_file $::env(REPORTS)/5_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# Repair slew and capacitance on routed parasitics
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_congestion_repair.rpt
+
+# Repair setup, then hold
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.03 -verbose
+global_route -start_incremental
+legalize
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_congestion_timing.rpt
+
+# Repair antennas with a 30% margin
+repair_antennas -iterations 5 -ratio_margin 30
+check_antennas -report_file $::env(REPORTS)/5_grt_antenna.rpt
+legalize
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout
+
+write_db $::env(FLOW_DIR)/5_1_grt.odb

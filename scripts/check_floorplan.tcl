@@ -351,6 +351,100 @@ proc check_scan {block} {
   judge scan_flops [expr {[llength $plain] == 0 && $scan > 0}] "$scan scan flops, [llength $plain] plain: [lrange $plain 0 2]"
 }
 
+# Trace a clock pin's net back to its port
+proc clock_port {net} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set next ""
+    foreach term [$net getITerms] {
+      if {![$term isOutputSignal]} continue
+      foreach pin {CLK A} {
+        set input [[$term getInst] findITerm $pin]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+          set next [$input getNet]
+          break
+        }
+      }
+    }
+    if {$next eq ""} { return "" }
+    set net $next
+  }
+  return ""
+}
+
+# Loads of a net, seen through buffers and delay cells that repair adds
+proc through_buffers {net} {
+  set loads {}
+  foreach term [$net getITerms] {
+    set master [[$term getInst] getMaster]
+    if {[$term isInputSignal] && [regexp {__(buf|clkbuf|dlygate|dlymetal|clkdlybuf)_} [$master getName]]} {
+      set output [[$term getInst] findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend loads {*}[through_buffers [$output getNet]]
+      }
+    } else {
+      lappend loads $term
+    }
+  }
+  return $loads
+}
+
+# Scan chains: eight, traced from scan_in through SCD to the scan_out gates
+# Chains 0 to 6 hold clk_core flops and differ by at most 5%, chain 7 holds
+# the pclk flops, every scan flop is on one chain with SCE on scan_en, and no
+# chain ends on a synchronizer's first stage.
+proc check_chains {block} {
+  set on_chain [dict create]
+  set lengths {}
+  for {set chain 0} {$chain < 8} {incr chain} {
+    set net [$block findNet "scan_in\[$chain\]"]
+    set members {}
+    set clocks {}
+    set end ""
+    while {$net ne "NULL" && [llength $members] <= 10000} {
+      set next "NULL"
+      foreach term [through_buffers $net] {
+        set pin [[$term getMTerm] getName]
+        set inst [$term getInst]
+        if {$pin eq "SCD"} {
+          lappend members $inst
+          dict set on_chain [$inst getName] $chain
+          lappend clocks [clock_port [[$inst findITerm CLK] getNet]]
+          set output [$inst findITerm Q]
+          set next [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        } elseif {$pin eq "B" && [string match "g_scan_out*" [$inst getName]]} {
+          set end [$inst getName]
+        }
+      }
+      if {$end ne ""} break
+      set net $next
+    }
+    set wanted_clock [expr {$chain == 7 ? "pclk" : "clk_core"}]
+    set clocks [lsort -unique $clocks]
+    set last [expr {[llength $members] ? [[lindex $members end] getName] : ""}]
+    judge chain_$chain [expr {[string map {\\ ""} $end] eq "g_scan_out\[$chain\].u_scan_out_gate" && $clocks eq $wanted_clock \
+      && ![regexp {sync/stage1} $last]}] "[llength $members] flops on $clocks, ends at '$end' after '$last'"
+    lappend lengths [llength $members]
+  }
+  set core [lrange $lengths 0 6]
+  set longest [tcl::mathfunc::max {*}$core]
+  set shortest [tcl::mathfunc::min {*}$core]
+  set spread [expr {$longest > 0 ? 100.0 * ($longest - $shortest) / $longest : 100.0}]
+  judge chain_balance [expr {$longest > 0 && $spread <= 5.0}] [format "clk_core chains %d to %d flops, %.1f%% apart" $shortest $longest $spread]
+  set missing {}
+  set loose {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SCD] eq "NULL" || ![[$inst getMaster] isSequential]} continue
+    if {![dict exists $on_chain [$inst getName]]} { lappend missing [$inst getName] }
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL" || [clock_port $enable] ne "scan_en"} { lappend loose [$inst getName] }
+  }
+  judge chain_cover [expr {[llength $missing] == 0}] "[dict size $on_chain] flops on chains, [llength $missing] off: [lrange $missing 0 2]"
+  judge chain_enable [expr {[llength $loose] == 0}] "[llength $loose] scan flops without scan_en: [lrange $loose 0 2]"
+}
+
 # Run every check on one database
 proc check_all {block} {
   check_outline $block
@@ -364,6 +458,7 @@ proc check_all {block} {
   check_corridor $block
   check_keepouts $block
   check_scan $block
+  check_chains $block
 }
 
 set placed_db $::env(CHECK_DB)
@@ -389,6 +484,28 @@ if {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST)} {
   check_macros $block
   set caught [expr {$failures > 0}]
   puts "check: self-test [expr {$caught ? "caught" : "missed"}] the moved SRAM with $failures failures"
+
+  # Cut chain 3 after its tenth flop, in memory
+  set failures 0
+  set net [$block findNet "scan_in\[3\]"]
+  for {set step 0} {$step < 10} {incr step} {
+    foreach term [$net getITerms] {
+      if {[[$term getMTerm] getName] eq "SCD"} {
+        set net [[[$term getInst] findITerm Q] getNet]
+        break
+      }
+    }
+  }
+  foreach term [$net getITerms] {
+    if {[[$term getMTerm] getName] eq "SCD"} {
+      puts "check: self-test cut chain 3 at [[$term getInst] getName]/SCD"
+      $term disconnect
+      break
+    }
+  }
+  check_chains $block
+  puts "check: self-test [expr {$failures > 0 ? "caught" : "missed"}] the cut chain with $failures failures"
+  set caught [expr {$caught && $failures > 0}]
   if {$passed_before && $caught} {
     puts "check_floorplan: SELF-TEST PASS"
     exit 0

@@ -22,6 +22,7 @@ sdc = ["constraints/scan_capture.sdc"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/flow/views/sky130_sram_1kbyte_1rw1r_32x256_8_antenna.lef"
 
 [[timing.macro_pin]]
 name = ["*/u_macro/addr0*", "*/u_macro/addr1*", "*/u_macro/wmask0*"]
