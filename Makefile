@@ -231,3 +231,15 @@ model-test:
 
 docs-check:
 	python3 scripts/check_docs.py
+
+# The final stage writes the DEF and netlist beside its database
+$(FLOW_DIR)/6_final.def $(FLOW_DIR)/6_final.v: $(FLOW_DIR)/6_final.odb
+	@test -s $@
+
+# ---------------------------------------------------------------------------
+# Hand-off views, gate-level simulations and the project's own checks
+# ---------------------------------------------------------------------------
+
+include flow/handoff.mk
+include sim/sim.mk
+include scripts/checks.mk

@@ -63,3 +63,65 @@ Test
 Full scan has eight chains on ``scan_in`` and ``scan_out``. Chain 7 is on
 ``pclk``; chains 0 to 6 are on ``clk_core``. Both scan modes run both clocks at
 20 MHz with ``test_mode`` at 1. The chains are not stitched yet.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views from the routed database
+(``build/flow/6_final.odb``) into ``build/handoff``. You can also build each
+view alone with its target in the table.
+
+======================  ===================  ===================================
+File                    Target               Contents
+======================  ===================  ===================================
+``salp_pfb.gds``        ``handoff-gds``      Layout as streamed by the flow, with
+                                             the SRAM layouts
+``salp_pfb.lef``        ``handoff-lef``      Abstract with the outline, the
+                                             signal pins and the met5 supply
+                                             straps. Every layer from li1 to
+                                             met5 is blocked over the outline.
+``salp_pfb.v``          ``handoff-netlist``  Netlist without supply pins. Taps,
+                                             fill and decaps are left out.
+``salp_pfb.pg.v``       ``handoff-netlist``  Netlist with supply pins and every
+                                             cell, for LVS
+``salp_pfb_slow.lib``   ``handoff-lib``      Timing model at ss, 1.60 V, 100 C
+``salp_pfb_fast.lib``   ``handoff-lib``      Timing model at ff, 1.95 V, -40 C
+``salp_pfb_slow.spef``  ``handoff-spef``     Parasitics extracted by OpenRCX
+``salp_pfb_fast.spef``  ``handoff-spef``     with the rules of the sky130hd
+                                             platform
+``salp_pfb.sdc``        ``handoff-sdc``      Functional constraints as read
+                                             after the clock tree
+======================  ===================  ===================================
+
+The platform's extraction rules (``rcx_patterns.rules``) hold one process
+corner, so the two SPEF files contain the same parasitics. Sign-off extracts
+its own.
+
+Each timing model is written in an OpenROAD session that has loaded the cell
+Liberty of its own corner, the SRAM view, the SPEF and the functional
+constraints with propagated clocks. Only that corner is loaded, because with
+both corners in one session the fast model takes the slow clock-to-output and
+hides hold misses in your chip. The models cover the functional mode, with
+``test_mode`` and ``scan_en`` held at 0.
+
+The models are written without the ``sky130_fd_sc_hd__buf_2`` input drivers of
+the block's constraints. The driver's delay would otherwise be counted into
+every arc from a clock or data input, and your chip adds the delay of its own
+driver. The models do contain the block's derates (5% for on-chip variation and
+10% on the SRAMs), so a derate that you set at the chip level is applied on top
+of them. The SRAM has a typical view only, so the models' figures for paths
+through an SRAM are estimates.
+
+The SDC keeps the input drivers and the 10 fF output loads with which the block
+is timed. Each port delay refers to the register nearest the mean clock arrival
+at the slow corner (``-reference_pin``).
+
+The abstract carries no antenna data, so ``check_antennas`` in your chip does
+not see the gates behind the block's input pins. Add ``ANTENNAGATEAREA`` to the
+input pins in a copy of the LEF before you route, so that antenna repair in your
+chip covers the nets into the block.
+
+Before the block is routed, you can write early views from another database
+with ``HANDOFF_DB`` and ``HANDOFF_PARASITICS=placement``. The timing models and
+the SDC then rest on placement estimates, and there is no SPEF or GDS. Only a
+database with a clock tree gives usable clock latencies.

@@ -114,8 +114,9 @@ Run             Drives                              Checks                      
 ``burst``       case burst                          every bin against the model                  R2, R5, R7, A2
 ``enable``      case enable                         every bin against the model, running bits,   R4
                                                     PSLVERR of a beam not yet running
-``disable``     case disable                        every bin against the model, PSLVERR while   R6, A4
-                                                    running, the new carriers after the enable
+``disable``     case disable, with a full-scale     every bin against the model, PSLVERR while   R6, A4
+                tone on beam 3                      running, the new carriers after the enable,
+                                                    the rotator's saturation on I and Q
 ``rate``        case rate                           rate-error bits, W1C and ignored running     R2, R8
                                                     bits
 ``core_reset``  two beams under traffic, then       no bins and no register change after a       R3, A1, A3
@@ -395,6 +396,16 @@ enable and 10 increments in its first emitted frame (f = 10). Bin 50 keeps its
 old map entry, so a failed write that had landed shows up in the bins. You
 compare every bin with the model.
 
+Beam 3 drives the rotator into saturation. Its filter is a boxcar, with every
+coefficient at 2,047 in place of the windowed sinc, and its input is a
+full-scale tone (amplitude 127) at the centre of bin 21 with a start phase of
+1/16 turn. The tone bin leaves the FFT with a magnitude of about 40,660 at 45
+degrees from the axes, so its I and Q (about 28,750) stay inside 16 bits and
+nothing wraps. The increment of bin 21 is 1/8 turn (0x2000), which turns the
+bin onto an axis in every other frame, where the rotated I or Q must saturate
+at 32,767 or −32,768. Bin 21 saturates in 12 of its 25 emitted frames and
+reaches all four limits, and the generator fails when a limit is not reached.
+
 rate
 ^^^^
 
@@ -418,6 +429,34 @@ own windows. In round 15 beam 1's first sample at edge 64 follows beam 0's
 sample at edge 63. The counts stay at 32, so only the rule on consecutive edges
 flags beam 1. After each check a STATUS write clears the flags (data 0xFF,
 0xF0 and 0x20, whose running bits must be ignored) and a read expects 0 again.
+
+Coverage
+--------
+
+``signoff run signoff/salp_pfb.toml --only coverage`` builds the RTL with line
+and branch coverage and runs all twelve runs. The run of 23 December 2026 gave
+the figures below, against a bar of 90% for each.
+
+========  ======================  =====================
+Measure   All points              Reachable points
+========  ======================  =====================
+Lines     89.1% (1,064 of 1,194)  100% (1,064 of 1,064)
+Branches  81.2% (558 of 687)      100% (557 of 557)
+========  ======================  =====================
+
+Two groups of points cannot be reached from the ports, and the second column
+leaves them out with a ``[[coverage.exclude]]`` entry each:
+
+- Entries 64 to 127 of ``pfb_twiddle_rom`` (128 lines and 128 case items).
+  Every instance drives an index below 64, because the pre-rotation ties bit 6
+  to 0 and FFT stage s shifts an element of 5 − s bits left by s + 1.
+- The ``if (read_end)`` arm of the scan in ``pfb_reorder``, with its implicit
+  else. From the first cut until the next core reset, frames reach the reorder
+  buffer every 64 cycles without a gap, so step 63 of a scan always meets the
+  next frame start, which takes priority.
+
+The rotator's saturation on I and Q is reached only by beam 3 of the disable
+case.
 
 Mutants
 -------

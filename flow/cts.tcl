@@ -54,8 +54,10 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
 
 # Hang each SRAM clock pin on the register tree
 # A pin gets a clock buffer of its own, placed beside the nearest leaf
-# buffer and driven from the same net, so that it sits at the same depth as
-# the registers around it and leaves the parent net as it was.
+# buffer and driven by it, so that the SRAM is clocked one buffer after the
+# registers around it. No Liberty arc says how long the read data stays
+# valid after the edge, so the registers that capture it must not be
+# clocked after the SRAM.
 proc pin_centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -110,7 +112,7 @@ foreach term $sram_clock_pins {
       set nearest $buffer
     }
   }
-  set parent [[$nearest findITerm A] getNet]
+  set parent [[$nearest findITerm X] getNet]
   set name "sram_clock_buffer_$index"
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
   set net [odb::dbNet_create $block "sram_clock_$index"]

@@ -59,7 +59,7 @@ proc build_fanout_tree {net_name leaf_size branch_size leaf_cell branch_cell} {
       set members [lrange $sorted $first $last]
       set name "${net_name}_tree_${level}_$group"
       set buffer [odb::dbInst_create $block $cell $name]
-      set output [odb::dbNet_create $block $name]
+      set output [odb::dbNet_create $block "${name}_net"]
       [$buffer findITerm X] connect $output
       set x 0.0
       set y 0.0

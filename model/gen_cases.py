@@ -18,6 +18,10 @@ WRITE_EDGES = 20
 DRAIN = 3 * ROUND
 TONE_BINS = (5, 40, 63, 17)
 TONE_AMPLITUDE = 100
+FULL_SCALE = 127
+SATURATION_BIN = 21
+SATURATION_INCREMENT = 0x2000
+SATURATION_PHASE = 0.0625
 
 
 # Prototype filters
@@ -41,6 +45,9 @@ def prototype_filter(bins_wide):
 # Each beam gets a slightly different passband so that a coefficient beam-address
 # fault changes the output.
 FILTERS = [prototype_filter(1.0 + 0.1 * beam) for beam in range(BEAMS)]
+
+# A boxcar has the largest DC gain that 12-bit coefficients allow.
+BOXCAR = [2047] * model.LENGTH
 
 
 # Channel maps
@@ -87,13 +94,13 @@ def random_increments(rng):
     return [rng.randrange(1 << 16) for _ in range(BINS)]
 
 
-def configuration(maps, beams=range(BEAMS)):
+def configuration(maps, beams=range(BEAMS), filters=FILTERS):
     writes = []
     for beam in beams:
         for table, base in enumerate(model.COEF_BASES):
             for branch in range(BINS):
                 addr = base + 4 * (beam * BINS + branch)
-                writes.append((addr, model.coefficient_word(FILTERS[beam], table, branch)))
+                writes.append((addr, model.coefficient_word(filters[beam], table, branch)))
         for c in range(BINS):
             writes.append((map_address(beam, c), model.map_word(*maps[beam][c])))
     return writes
@@ -122,15 +129,30 @@ class NoiseSource:
 
 
 class ToneSource:
-    def __init__(self, bins, amplitude):
+    def __init__(self, bins, amplitude, start_phase=0.0):
         self.bins = bins
         self.amplitude = amplitude
+        self.start_phase = start_phase
         self.count = [0] * BEAMS
 
     def __call__(self, beam):
-        angle = 2 * math.pi * (self.bins[beam] + 0.5) * self.count[beam] / BINS
+        angle = 2 * math.pi * ((self.bins[beam] + 0.5) * self.count[beam] / BINS + self.start_phase)
         self.count[beam] += 1
         return round(self.amplitude * math.cos(angle)), round(self.amplitude * math.sin(angle))
+
+
+class ToneOnOneBeam:
+    """Noise on every beam but one, which gets the tone instead."""
+
+    def __init__(self, noise, tone, beam):
+        self.noise = noise
+        self.tone = tone
+        self.beam = beam
+
+    def __call__(self, beam):
+        # draw the noise of every beam, so the other beams keep their samples
+        sample = self.noise(beam)
+        return self.tone(beam) if beam == self.beam else sample
 
 
 IDLE = (0, 0, 0, 0)
@@ -288,8 +310,16 @@ def disable_case():
     # beam 2 starts with bins 8 to 19 inactive
     carriers = [run for run in random_carriers(case.rng) if not set(run) & set(range(8, 20))]
     maps[2] = map_from_carriers(carriers, random_increments(case.rng))
-    case.config = configuration(maps)
-    case.stream = round_robin(37, NoiseSource(105))
+
+    # Beam 3 takes a full-scale tone through a boxcar, about 40,660 at the FFT
+    # output. The start phase of 1/16 turn puts that bin 45 degrees off the
+    # axes, so its I and Q stay inside 16 bits, and its increment of 1/8 turn
+    # brings it onto an axis in every other frame, where the rotator saturates.
+    active, last, _ = maps[3][SATURATION_BIN]
+    maps[3][SATURATION_BIN] = (active, last, SATURATION_INCREMENT)
+    case.config = configuration(maps, filters=FILTERS[:3] + [BOXCAR])
+    tone = ToneSource([SATURATION_BIN] * BEAMS, FULL_SCALE, SATURATION_PHASE)
+    case.stream = round_robin(37, ToneOnOneBeam(NoiseSource(105), tone, 3))
 
     actions = [Write(24, CTRL, 0xF, False)]
 
@@ -397,6 +427,23 @@ def check_tone(bins):
     return lines
 
 
+# Saturation of the rotator, checked on the model's own bins
+
+def check_saturation(bins, beam):
+    limits = {"I high": 0, "I low": 0, "Q high": 0, "Q low": 0}
+    for item in bins:
+        if item.beam != beam or item.index != SATURATION_BIN:
+            continue
+        limits["I high"] += item.i == 32767
+        limits["I low"] += item.i == -32768
+        limits["Q high"] += item.q == 32767
+        limits["Q low"] += item.q == -32768
+    missing = [name for name, count in limits.items() if not count]
+    if missing:
+        raise ValueError(f"saturation: beam {beam} bin {SATURATION_BIN} never reaches {', '.join(missing)}")
+    return f"beam {beam} bin {SATURATION_BIN} saturates in {sum(limits.values())} frames"
+
+
 # Case files
 
 def encode_stream(word):
@@ -473,6 +520,8 @@ def main(argv=None):
         if name == "tone":
             for line in check_tone(result.bins):
                 print(f"gen_cases: tone: {line}")
+        if name == "disable":
+            print(f"gen_cases: disable: {check_saturation(result.bins, 3)}")
 
         count = write_case(out / f"{name}.hex", case, start, result)
         print(f"gen_cases: {name}: wrote {out / (name + '.hex')}, {count} words")

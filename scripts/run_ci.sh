@@ -27,7 +27,7 @@ step() {
 
 step model python3 model/test_model.py
 step docs python3 scripts/check_docs.py
-step signoff_function signoff run signoff/salp_pfb.toml --only lock,design,bench,mutants --out build/ci/signoff_function
+step signoff_function signoff run signoff/salp_pfb.toml --only lock,design,bench,mutants,coverage --out build/ci/signoff_function
 step flow make flow-ci
 step early signoff run signoff/salp_pfb.toml --early build/flow/3_place_stitch.odb --out build/ci/early
 step floorplan_check make check-floorplan-ci

@@ -1,0 +1,41 @@
+# Own sign-off checks
+
+CHECK_DB ?= build/flow/6_final.odb
+CHECK_SPEF ?=
+CHECK_FLOORPLAN_DB ?= build/flow/2_2_floorplan.odb
+CHECK_CORNERS := slow fast
+CHECK_OPENROAD := openroad -no_init -threads 4 -exit
+CHECK_ENV := CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_FLOORPLAN_DB=$(CHECK_FLOORPLAN_DB)
+
+.PHONY: check-outline check-outline-self-test check-port-skew check-port-skew-self-test \
+  check-sram-clock check-sram-clock-self-test
+
+# Run a timing check in one session per corner, and fail after both if
+# either failed
+define each_corner
+	@status=0; for corner in $(CHECK_CORNERS); do \
+	  echo "$(1): $$corner corner on $(CHECK_DB)"; \
+	  $(CHECK_ENV) CHECK_CORNER=$$corner $(2) $(CHECK_OPENROAD) scripts/$(1).tcl || status=1; \
+	done; exit $$status
+endef
+
+# Die 2:1 and 44% at the floorplan, with the final area and utilization
+check-outline: $(CHECK_DB) $(CHECK_FLOORPLAN_DB)
+	$(CHECK_ENV) $(CHECK_OPENROAD) scripts/check_outline.tcl
+
+check-outline-self-test: $(CHECK_DB) $(CHECK_FLOORPLAN_DB)
+	$(CHECK_ENV) CHECK_SELF_TEST=1 $(CHECK_OPENROAD) scripts/check_outline.tcl
+
+# Insertion delay and skew at the port registers, reported for the documents
+check-port-skew: $(CHECK_DB) $(SRAM_FLOW_LIB)
+	$(call each_corner,check_port_skew)
+
+check-port-skew-self-test: $(CHECK_DB) $(SRAM_FLOW_LIB)
+	$(call each_corner,check_port_skew,CHECK_SELF_TEST=1)
+
+# Capture clocks of the SRAM read data against the SRAM clock pins
+check-sram-clock: $(CHECK_DB) $(SRAM_FLOW_LIB)
+	$(call each_corner,check_sram_clock)
+
+check-sram-clock-self-test: $(CHECK_DB) $(SRAM_FLOW_LIB)
+	$(call each_corner,check_sram_clock,CHECK_SELF_TEST=1)
