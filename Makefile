@@ -216,6 +216,12 @@ $(REPORTS)/3_place.png: $(STAMPS)/3_place_image.sha256
 # Tests and CI
 # ---------------------------------------------------------------------------
 
+# Rebuild to GDS from a clean checkout, then run the sign-off command, the
+# gate-level simulations, the own checks and the hand-off views
+.PHONY: signoff
+signoff:
+	bash scripts/run_signoff.sh
+
 .PHONY: test ci cases model-test docs-check
 
 # The test command: every check that CI runs

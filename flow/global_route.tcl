@@ -18,7 +18,8 @@ foreach master [[$block getDb] getLibs] {
     if {[$cell getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} continue
     foreach mterm [$cell getMTerms] {
       if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
-        $mterm addGateAreaEntry 0.06 NULL
+        set model [expr {[$mterm hasDefaultAntennaModel] ? [$mterm getDefaultAntennaModel] : [$mterm createDefaultAntennaModel]}]
+        $model addGateAreaEntry 0.06 NULL
       }
     }
   }
