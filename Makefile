@@ -7,6 +7,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 THREADS := 8
+GRT_ALLOW_CONGESTION ?= 0
 FLOW_DIR := build/flow
 STAMPS := $(FLOW_DIR)/stamps
 LOGS := $(FLOW_DIR)/logs
@@ -23,7 +24,7 @@ OPENROAD := openroad -no_init -threads $(THREADS) -exit
 SIGNAL_LAYERS := met1-met4
 SUPPLY_LAYER := met5
 
-export FLOW_HOME PDK_ROOT THREADS FLOW_DIR REPORTS SIGNAL_LAYERS SUPPLY_LAYER
+export FLOW_HOME PDK_ROOT THREADS FLOW_DIR REPORTS SIGNAL_LAYERS SUPPLY_LAYER GRT_ALLOW_CONGESTION
 export SRAM_FLOW_LIB := $(FLOW_DIR)/views/$(SRAM)_flow.lib
 
 .PHONY: synth floorplan place cts groute route final gds views flow-ci check-floorplan check-floorplan-ci check-structure-ci check-floorplan-self-test FORCE
@@ -66,7 +67,7 @@ check-floorplan-self-test: $(FLOW_DIR)/3_place_dp.odb
 define stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ sha256sum $(2); echo '$(THREADS) $(SIGNAL_LAYERS) $(SUPPLY_LAYER)'; } > $$@.new
+	@{ sha256sum $(2); echo '$(THREADS) $(SIGNAL_LAYERS) $(SUPPLY_LAYER)' $(3); } > $$@.new
 	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -157,7 +158,7 @@ $(FLOW_DIR)/4_cts.odb: $(STAMPS)/4_cts.sha256
 	$(call run_stage,cts)
 
 # Global routing, repair on routed parasitics and antenna repair
-$(eval $(call stamp,5_1_grt,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl flow/legalize.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
+$(eval $(call stamp,5_1_grt,$(FLOW_DIR)/4_cts.odb flow/global_route.tcl flow/corners.tcl flow/legalize.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS),allow_congestion=$(GRT_ALLOW_CONGESTION)))
 $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha256
 	$(call run_stage,global_route)
 

@@ -35,8 +35,14 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # Route and keep the congestion of every layer
+# A run that must reach detailed routing in spite of overflow, to see every
+# class of violation, sets GRT_ALLOW_CONGESTION=1.
 pin_access
-global_route -congestion_report_file $::env(REPORTS)/5_grt_congestion.rpt -verbose
+set congestion_args {}
+if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
+  lappend congestion_args -allow_congestion
+}
+global_route -congestion_report_file $::env(REPORTS)/5_grt_congestion.rpt -verbose {*}$congestion_args
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
@@ -45,7 +51,7 @@ report_worst_slack -min -digits 3
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_congestion_repair.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_congestion_repair.rpt {*}$congestion_args
 
 # Repair setup, then hold
 estimate_parasitics -global_routing
@@ -53,7 +59,7 @@ repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.03 -verbose
 global_route -start_incremental
 legalize
-global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_congestion_timing.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_congestion_timing.rpt {*}$congestion_args
 
 # Repair antennas with a 30% margin
 repair_antennas -iterations 5 -ratio_margin 30
