@@ -456,6 +456,11 @@ taps, buffering and the clock tree. The first synthesis replaces the plan's
 estimate of the area. The figures of the current outline, and the run that
 measured them, are in the README.
 
+The RTL is frozen at commit 137ab82. On its netlist (TAPS = 5, 5,507 scan
+flip-flops) the 44% floorplan gives a die of 3151.68 x 1575.84 um, that is
+4,966,543 um2, with a core of 4,863,160 um2 and 44.14% utilization. This die
+area is the outline goal of the sign-off configuration (``die_area_um2``).
+
 The nine macros (479.78 x 397.5 um) stand in two rows, 60 um apart within a
 row, with read ports facing the band between the rows:
 
@@ -523,6 +528,9 @@ Timing budgets
 
 Every port has a register next to it. The port delays count from the mean clock
 arrival at the registers, so the clock tree's latency does not eat the budget.
+The block is one flat level, so the timing that sign-off reports on it is the
+flat timing of the whole design. No timing model of a partition stands in for
+any part of it.
 
 =====================  =========  =========  ==============================
 Interface              Budget     Left        Note
