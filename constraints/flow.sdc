@@ -12,8 +12,9 @@ set_max_delay -ignore_clock_latency $crossing_bound -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
 
 # scan_en changes only between shift and capture, under the tester's 50 ns
-# scan clock, and every sign-off mode holds it constant. Two functional cycles
-# stand in for the scan period, so that the flow builds a bounded enable tree
-# without chasing a functional-rate target that no mode has.
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+# scan clock, and every sign-off mode holds it constant. A bound of two
+# functional periods stands in for the scan period, so that the flow builds
+# a bounded enable tree without chasing a functional-rate target that no
+# mode has. It also replaces the crossing bound on the enable, which is timed
+# against both clocks.
+set_max_delay -ignore_clock_latency [expr {2 * $core_period}] -from [get_ports scan_en]

@@ -53,11 +53,12 @@ clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none 
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
 
 # Hang each SRAM clock pin on the register tree
-# A pin gets a clock buffer of its own, placed beside the nearest leaf
-# buffer and driven by it, so that the SRAM is clocked one buffer after the
-# registers around it. No Liberty arc says how long the read data stays
-# valid after the edge, so the registers that capture it must not be
-# clocked after the SRAM.
+# No Liberty arc says how long the read data stays valid after the edge, so
+# the registers that capture it must not be clocked after the SRAM. A pin
+# gets a clock buffer of its own, driven by the latest of the leaf buffers
+# that clock those registers, so that the SRAM is clocked one buffer after
+# them. A port whose readers all sit behind clock gates takes the latest
+# leaf within 800 um of the pin.
 proc pin_centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -99,19 +100,61 @@ foreach inst [$block getInsts] {
   }
 }
 puts "cts: [llength $leaf_buffers] leaf buffers drive registers"
-set index 0
-foreach term $sram_clock_pins {
-  lassign [pin_centre $term] x y
-  set nearest ""
-  set best 1e30
-  foreach buffer $leaf_buffers {
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $buffer
+
+# Time the tree as built
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Leaf buffers of the registers that capture one SRAM port's read data
+proc capture_leaves {sram port} {
+  global leaf_buffers
+  set leaves {}
+  foreach end [get_fanout -from [get_pins -quiet $sram/dout$port*] -endpoints_only -flat -trace_arcs enabled] {
+    set clock [[sta::sta_to_db_pin $end] getInst]
+    set clock_pin [$clock findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    foreach term [[$clock_pin getNet] getITerms] {
+      if {[$term isOutputSignal] && [$term getInst] in $leaf_buffers} {
+        lappend leaves [$term getInst]
+      }
     }
   }
+  return [lsort -unique $leaves]
+}
+
+set index 0
+foreach term $sram_clock_pins {
+  set sram [[$term getInst] getName]
+  set port [string index [[$term getMTerm] getName] end]
+  set nearest ""
+  set latest -1e30
+  foreach leaf [capture_leaves $sram $port] {
+    set arrival [get_property [get_pins [$leaf getName]/X] arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+      set nearest $leaf
+    }
+  }
+  set choice "latest of its readers' leaves"
+  if {$nearest eq ""} {
+    lassign [pin_centre $term] x y
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] bx by
+      if {abs($bx - $x) + abs($by - $y) > 800000} continue
+      set arrival [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set nearest $buffer
+      }
+    }
+    set choice "latest leaf within 800 um, readers behind clock gates"
+  }
+  if {$nearest eq ""} {
+    error "cts: no leaf buffer within 800 um of $sram/[[$term getMTerm] getName]"
+  }
+  lassign [pin_centre $term] x y
+  lassign [$nearest getLocation] bx by
+  set best [expr {abs($bx - $x) + abs($by - $y)}]
   set parent [[$nearest findITerm X] getNet]
   set name "sram_clock_buffer_$index"
   set buffer [odb::dbInst_create $block [$nearest getMaster] $name]
@@ -122,8 +165,8 @@ foreach term $sram_clock_pins {
   $term connect $net
   $buffer setLocation {*}[$nearest getLocation]
   $buffer setPlacementStatus PLACED
-  puts [format "cts: %s/%s from %s (%s, %.0f um from the pin)" [[$term getInst] getName] [[$term getMTerm] getName] \
-    [$nearest getName] [[$nearest getMaster] getName] [expr {$best / 1000.0}]]
+  puts [format "cts: %s/%s from %s (%s, %s, %.0f um from the pin)" $sram [[$term getMTerm] getName] \
+    [$nearest getName] [[$nearest getMaster] getName] $choice [expr {$best / 1000.0}]]
   incr index
 }
 
