@@ -163,7 +163,7 @@ $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha256
 	$(call run_stage,global_route)
 
 # Detailed routing on met1 to met4
-$(eval $(call stamp,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl))
+$(eval $(call stamp,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl,allow_congestion=$(GRT_ALLOW_CONGESTION)))
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.sha256
 	$(call run_stage,detail_route)
 

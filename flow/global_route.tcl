@@ -35,12 +35,17 @@ set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
 # Route and keep the congestion of every layer
+# The router's own pin access is left for detailed routing: with it loaded
+# here, each antenna round recomputed the access of every row that got a
+# diode, and the second round had not ended after 35 minutes.
 # A run that must reach detailed routing in spite of overflow, to see every
-# class of violation, sets GRT_ALLOW_CONGESTION=1.
-pin_access
+# class of violation, sets GRT_ALLOW_CONGESTION=1. Its overflow sits on SRAM
+# pins inside gcells that the macro blocks, which no rip-up can clear, so
+# such a run stops after five rounds instead of fifty, each of which took a
+# minute and was repeated by every incremental route.
 set congestion_args {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
-  lappend congestion_args -allow_congestion
+  lappend congestion_args -allow_congestion -congestion_iterations 5
 }
 global_route -congestion_report_file $::env(REPORTS)/5_grt_congestion.rpt -verbose {*}$congestion_args
 estimate_parasitics -global_routing
@@ -61,10 +66,13 @@ global_route -start_incremental
 legalize
 global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_congestion_timing.rpt {*}$congestion_args
 
-# Repair antennas with a 30% margin
-repair_antennas -iterations 5 -ratio_margin 30
+# Antennas are repaired after detailed routing only
+# At this stage, repair rerouted the nets of each diode around the SRAM-edge
+# overflow: with five rounds and a 30% margin it placed 6,800 diodes and one
+# round without margin still gave a two-pin net of 180 um a route box of
+# 640 x 740 um and setup a miss of 35 ns. The report below shows what is left
+# for the round after detailed routing.
 check_antennas -report_file $::env(REPORTS)/5_grt_antenna.rpt
-legalize
 
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
