@@ -62,7 +62,20 @@ Test
 
 Full scan has eight chains on ``scan_in`` and ``scan_out``. Chain 7 is on
 ``pclk``; chains 0 to 6 are on ``clk_core``. Both scan modes run both clocks at
-20 MHz with ``test_mode`` at 1. The chains are not stitched yet.
+20 MHz with ``test_mode`` at 1.
+
+=======  ==========  =========================
+Chain    Clock       Flip-flops
+=======  ==========  =========================
+0 to 6   clk_core    776 each
+7        pclk        75
+=======  ==========  =========================
+
+The chains are stitched after placement in the order of a curve over the die,
+so a chain's order follows the layout, not the design hierarchy. Each
+``scan_out`` bit is gated by ``test_mode`` and reads 0 in functional mode. The
+chain order of a build is in ``build/flow/reports/3_scan_chains.txt``, and
+``make scan-sim`` shifts a pattern through every chain of the final netlist.
 
 Hand-off views
 --------------

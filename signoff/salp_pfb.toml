@@ -2,6 +2,7 @@
 
 include = "signoff/salp_pfb.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/1_synth.v"
