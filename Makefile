@@ -163,12 +163,17 @@ $(FLOW_DIR)/5_1_grt.odb: $(STAMPS)/5_1_grt.sha256
 	$(call run_stage,global_route)
 
 # Detailed routing on met1 to met4
-$(eval $(call stamp,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl,allow_congestion=$(GRT_ALLOW_CONGESTION)))
+$(eval $(call stamp,5_2_route,$(FLOW_DIR)/5_1_grt.odb flow/detail_route.tcl))
 $(FLOW_DIR)/5_2_route.odb: $(STAMPS)/5_2_route.sha256
 	$(call run_stage,detail_route)
 
+# Antenna repair and the nets' routes again
+$(eval $(call stamp,5_3_antenna,$(FLOW_DIR)/5_2_route.odb flow/antenna.tcl,allow_congestion=$(GRT_ALLOW_CONGESTION)))
+$(FLOW_DIR)/5_3_antenna.odb: $(STAMPS)/5_3_antenna.sha256
+	$(call run_stage,antenna)
+
 # Filler cells, metal fill and the final database, DEF and netlist
-$(eval $(call stamp,6_final,$(FLOW_DIR)/5_2_route.odb flow/final.tcl))
+$(eval $(call stamp,6_final,$(FLOW_DIR)/5_3_antenna.odb flow/final.tcl))
 $(FLOW_DIR)/6_final.odb: $(STAMPS)/6_final.sha256
 	$(call run_stage,final)
 
@@ -198,7 +203,7 @@ gds: $(FLOW_DIR)/6_final.gds
 
 cts: $(FLOW_DIR)/4_cts.odb
 groute: $(FLOW_DIR)/5_1_grt.odb
-route: $(FLOW_DIR)/5_2_route.odb
+route: $(FLOW_DIR)/5_3_antenna.odb
 final: $(FLOW_DIR)/6_final.odb
 
 # Placed timing at the slow corner

@@ -1,6 +1,6 @@
 # Filler and final views
 
-read_db $::env(FLOW_DIR)/5_2_route.odb
+read_db $::env(FLOW_DIR)/5_3_antenna.odb
 set block [ord::get_db_block]
 
 # Lift the ECO boxes

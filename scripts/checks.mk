@@ -1,6 +1,8 @@
 # Own sign-off checks
 
 CHECK_DB ?= build/flow/6_final.odb
+# A SPEF path may hold CORNER, which each corner's session replaces with
+# its name (slow, fast)
 CHECK_SPEF ?=
 CHECK_FLOORPLAN_DB ?= build/flow/2_2_floorplan.odb
 CHECK_CORNERS := slow fast
@@ -15,7 +17,8 @@ CHECK_ENV := CHECK_DB=$(CHECK_DB) CHECK_SPEF=$(CHECK_SPEF) CHECK_FLOORPLAN_DB=$(
 define each_corner
 	@status=0; for corner in $(CHECK_CORNERS); do \
 	  echo "$(1): $$corner corner on $(CHECK_DB)"; \
-	  $(CHECK_ENV) CHECK_CORNER=$$corner $(2) $(CHECK_OPENROAD) scripts/$(1).tcl || status=1; \
+	  spef=$$(echo "$(CHECK_SPEF)" | sed "s/CORNER/$$corner/g"); \
+	  $(CHECK_ENV) CHECK_SPEF=$$spef CHECK_CORNER=$$corner $(2) $(CHECK_OPENROAD) scripts/$(1).tcl || status=1; \
 	done; exit $$status
 endef
 
