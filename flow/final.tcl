@@ -3,10 +3,11 @@
 read_db $::env(FLOW_DIR)/5_3_antenna.odb
 set block [ord::get_db_block]
 
-# Lift the ECO boxes
+# Take out the ECO boxes
 # Placement checks take the boxes' partial blockages for hard ones and flag
-# every cell inside them, so the boxes are set aside for the checks and
-# written back unchanged.
+# every cell inside them, so the final database does without them. Their
+# space is kept by the filler, which an ECO removes, and their outlines are
+# written to the reports for the ECO scripts.
 set eco_boxes {}
 foreach blockage [$block getBlockages] {
   if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} {
@@ -22,13 +23,14 @@ filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_h
 check_placement -verbose
 global_connect
 
-# Put the ECO boxes back
+# Record the ECO boxes
+set report [open $::env(REPORTS)/6_eco_boxes.txt w]
+puts $report "# ECO boxes of the final database, in database units: x0 y0 x1 y1 max_density (written by flow/final.tcl)"
 foreach box $eco_boxes {
-  lassign $box x0 y0 x1 y1 density
-  set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
-  $blockage setMaxDensity $density
+  puts $report $box
 }
-puts "final: [llength $eco_boxes] ECO boxes kept"
+close $report
+puts "final: [llength $eco_boxes] ECO boxes recorded and removed"
 
 write_db $::env(FLOW_DIR)/6_final.odb
 write_def $::env(FLOW_DIR)/6_final.def

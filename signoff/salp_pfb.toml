@@ -87,3 +87,15 @@ reason = "in scan capture test_mode bypasses the reset synchronizers, so the tes
 [[goal]]
 figure = "die_area_um2"
 max = 4966544
+
+# Register map bits that no register holds
+
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[24]", "apb_prdata[25]", "apb_prdata[26]", "apb_prdata[27]", "apb_prdata[28]", "apb_prdata[29]"]
+reason = "no register or window word of the interface holds bits 29:24 (COEF words end at bit 23, MAP words use 31, 30 and 15:0, CTRL and STATUS end below bit 8), so these bits read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]"]
+reason = "transfers are word-aligned 32-bit accesses, so the byte address bits are ignored, and no register holds write-data bits 29:24"
