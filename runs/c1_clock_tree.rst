@@ -1,5 +1,5 @@
 Runs c1 and c2: scan chains, clock trees and global routing
-=========================================================
+===========================================================
 
 Both runs start from the five-tap netlist of the frozen RTL (commit 137ab82)
 and use 8 threads. Run c1 used the flow of commit ee4f997 with the global

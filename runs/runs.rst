@@ -13,8 +13,21 @@ Run    Commit   Stage reached               WNS (ns)     TNS     Hold    Overflo
 s1     d322cc3  synthesis, TAPS 6 and 5     −            −       −       −           −      46,134 and 44,838
 p1     137ab82  detailed placement          +0.596       0.000   −       −           −      44,857 at floorplan
 g1     137ab82  global route (trial)        +0.596       0.000   −       0           −      as p1
+c1     ee4f997  global route, stopped in    −0.169 (1)   −6.4    +0.050  90          −      as p1
+                antenna repair
+c2     1f65272  GDS, full sign-off          +0.0 (2)     0.000   −0.066  47 (3)      0      46,386 before
+                                                                                            filler
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================
 
-Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1).
+(1) After the clock tree, in the flow's constraints, on a scan-enable path
+that no sign-off mode times. (2) Setup is met at every corner and mode in
+sign-off; the flow's own last figure was 0.000 at global routing. Hold is
+sign-off's worst, at ff_n40C_1v95. (3) Global route; detailed routing ended
+with no violation.
+
+Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
+``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
+``c2_signoff.rst``. From run c1 on, timing is at both corners with propagated
+clocks.
 The commit is that of the RTL; the flow scripts are those of the commit that
 recorded the run.
