@@ -3,8 +3,9 @@ Salp-PFB integration notes
 
 This note is for you if you place ``salp_pfb`` in the demodulator chip. The
 function is in *Salp-PFB specification* and the ports and registers in
-*Salp-PFB interface*. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and
-SDC) are not built yet; the block has been placed but not routed.
+*Salp-PFB interface*. The block has been routed (run c2) but is not signed off:
+its open items are in the README and ``signoff/pending``. The hand-off views
+are built from the routed database by ``make handoff``.
 
 Outline and pins
 ----------------
@@ -38,7 +39,19 @@ Clocks and resets
 -----------------
 
 ``clk_core`` (75 MHz) and ``pclk`` (50 MHz) are asynchronous to each other.
-Port budgets count from the mean clock arrival at the block's registers. Hold
+Port budgets count from the mean clock arrival at the block's registers. In
+run c2, with sign-off's extracted parasitics, that arrival at the port
+registers is:
+
+==========  =====================  =====================
+Clock       ss_100C_1v60           ff_n40C_1v95
+==========  =====================  =====================
+clk_core    3.74 to 5.32 ns        1.41 to 2.02 ns
+pclk        0.91 to 0.96 ns        0.35 to 0.37 ns
+==========  =====================  =====================
+
+The clk_core spread is wider than the sign-off limit (see the README), so
+expect the port-register latencies to move when it is closed. Hold
 each reset for at least 160 ns in functional mode. After ``rst_core_n`` rises,
 samples are accepted from the second ``clk_core`` edge after the first one that
 samples it high.
