@@ -24,7 +24,12 @@ filler placed and streamed. `signoff run signoff/salp_pfb.toml` has judged it
 in the `func`, `scan_shift` and `scan_capture` modes at every corner (run c2,
 flow of commit 1f65272, figures in `runs/c2_signoff.rst`). What fails
 stands in `signoff/pending` with its figure. Setup is met in every mode and
-corner; hold, port skew, slew and capacitance, and antennas are not.
+corner; hold, port skew, slew and capacitance, antennas and LVS at the SRAM
+edges are not. The project's own checks pass on the final database: the scan
+shift simulation of all eight chains, the four-state reset run, the outline
+and utilization, the port-register insertion delays and the SRAM
+read-capture clocks of design review R14, each with its self-test failing as
+it must. The hand-off views are built by `make handoff`.
 
 Open items (each in `signoff/pending` or below):
 
@@ -42,6 +47,11 @@ Open items (each in `signoff/pending` or below):
   169 ps against 150 ps at the typical corner.
 - 86 nets still break an antenna rule after one repair round, among them
   SRAM address inputs, whose LEF gate area is the run-time value of 0.06 um2.
+- LVS finds 469,346 faults at the SRAMs' edges ("a wire touches its inner
+  met1"); the supply rails of the core grid reach into the macro outlines,
+  but the cause is not confirmed. The other nine LVS items pass.
+- DRC: see `runs/c2_signoff.rst` for whether the kit's deck finished in the
+  run.
 - The global route keeps an overflow of 47 on SRAM edge pins in blocked
   gcells; detailed routing clears it, so the flow routes on with it.
 - Two mutant survivors that no test at the ports can observe are explained in
