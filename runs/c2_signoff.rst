@@ -51,6 +51,7 @@ Gate-level simulation          pass      all twelve runs on the final netlist
 IR drop                        pass      static, ideal supplies on the met5 pins
 Placement, grid, macros        pass
 Power                          pass
+LVS                            fail      469,346 faults at the SRAMs' edges; the other nine items pass
 =============================  ========  ==============================================================
 
 Hold
@@ -116,9 +117,34 @@ Most remaining nets end at SRAM address inputs, whose gate area is the
 wires; the next round should add jumpers to met4 near the pins or a second
 diode round after detailed routing.
 
+LVS
+^^^
+
+.. code-block:: text
+
+   fail macro/sky130_sram_1kbyte_1rw1r_32x256_8: 469346 faults at the macro's edge: a wire touches
+        its inner met1 at (2901.68, 1457.92), a wire touches its inner met1 at (2898.52, 1425.44), ...
+
+The first points lie inside ``u_phase``, within about 1 um of a met4 strap
+of the core grid. 147 met1 shapes of the supply nets overlap the outline of
+``u_phase`` in the database. The likely cause is the core grid reaching the
+macros, whose met1 lies in the whole outline under the LEF's obstruction, but
+this has not been confirmed, and the fix (a halo on the core grid around the
+macros) changes the power grid stage, so every later stage runs again.
+
+Own checks
+^^^^^^^^^^
+
+On the final database, with sign-off's SPEF of each corner where timing is
+involved, these passed and their self-tests failed as they must: scan shift
+simulation (8 chains, 776 x 7 and 75 flip-flops, bit for bit), the four-state
+reset run, outline and utilization (2:1, 44.14% at the floorplan), insertion
+delay at the port registers (reported, clk_core 3.74 to 5.32 ns at
+ss_100C_1v60), and the SRAM read-capture clocks of design review R14 at both
+corners.
+
 What was not run
 ----------------
 
-The ``drc`` and ``lvs`` results are given in the runs table once the run ends.
 No metal density fill is drawn. The ECO round named above has not been written
 or run.
