@@ -125,12 +125,15 @@ LVS
    fail macro/sky130_sram_1kbyte_1rw1r_32x256_8: 469346 faults at the macro's edge: a wire touches
         its inner met1 at (2901.68, 1457.92), a wire touches its inner met1 at (2898.52, 1425.44), ...
 
-The first points lie inside ``u_phase``, within about 1 um of a met4 strap
-of the core grid. 147 met1 shapes of the supply nets overlap the outline of
-``u_phase`` in the database. The likely cause is the core grid reaching the
-macros, whose met1 lies in the whole outline under the LEF's obstruction, but
-this has not been confirmed, and the fix (a halo on the core grid around the
-macros) changes the power grid stage, so every later stage runs again.
+The first points lie inside ``u_phase``. The database shows why: the met1
+followpin rails of the supply nets run across the whole core, for example
+VPWR from x 10.12 to 3141.34 um at y 1460.40 um, straight over the SRAMs,
+whose met1 fills their outline under the LEF's obstruction. The power grid
+stage runs before the taps stage, and ``tapcell`` cuts the rows around the
+macros only then, so pdngen drew the rails on uncut rows. The router's own
+checks did not see it, because these are supply shapes under a macro's
+obstruction. The fix is to cut the rows (run the taps stage) before the grid,
+which reruns every later stage.
 
 Own checks
 ^^^^^^^^^^

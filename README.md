@@ -47,9 +47,11 @@ Open items (each in `signoff/pending` or below):
   169 ps against 150 ps at the typical corner.
 - 86 nets still break an antenna rule after one repair round, among them
   SRAM address inputs, whose LEF gate area is the run-time value of 0.06 um2.
-- LVS finds 469,346 faults at the SRAMs' edges ("a wire touches its inner
-  met1"); the supply rails of the core grid reach into the macro outlines,
-  but the cause is not confirmed. The other nine LVS items pass.
+- LVS finds 469,346 faults at the SRAMs ("a wire touches its inner met1").
+  The cause is the stage order: the power grid is built before tapcell cuts
+  the rows around the macros, so the met1 rails run straight across every
+  SRAM. The taps stage must come before the grid, and every stage after it
+  runs again. The other nine LVS items pass.
 - DRC: see `runs/c2_signoff.rst` for whether the kit's deck finished in the
   run.
 - The global route keeps an overflow of 47 on SRAM edge pins in blocked
