@@ -33,7 +33,7 @@ export SRAM_FLOW_LIB := $(FLOW_DIR)/views/$(SRAM)_flow.lib
 .PHONY: synth floorplan place cts groute route final gds views flow-ci check-floorplan check-floorplan-ci check-structure-ci check-floorplan-self-test FORCE
 
 synth: $(FLOW_DIR)/1_synth.v
-floorplan: $(FLOW_DIR)/2_4_taps.odb
+floorplan: $(FLOW_DIR)/2_4_pdn.odb
 place: $(FLOW_DIR)/3_place_dp.odb $(REPORTS)/3_place_timing.rpt $(REPORTS)/3_place.png
 
 # CI stops after global placement and scan stitching, and judges that
@@ -130,18 +130,20 @@ $(eval $(call stamp,2_2_floorplan,$(FLOW_DIR)/2_1_scan.odb flow/floorplan.tcl fl
 $(FLOW_DIR)/2_2_floorplan.odb: $(STAMPS)/2_2_floorplan.sha256
 	$(call run_stage,floorplan)
 
-# Power grid
-$(eval $(call stamp,2_3_pdn,$(FLOW_DIR)/2_2_floorplan.odb flow/pdn.tcl))
-$(FLOW_DIR)/2_3_pdn.odb: $(STAMPS)/2_3_pdn.sha256
-	$(call run_stage,pdn)
-
 # Tap cells
-$(eval $(call stamp,2_4_taps,$(FLOW_DIR)/2_3_pdn.odb flow/taps.tcl))
-$(FLOW_DIR)/2_4_taps.odb: $(STAMPS)/2_4_taps.sha256
+# tapcell also cuts the rows around the macros, so it runs before the grid:
+# with the grid first, the met1 rails crossed every SRAM (run c2, LVS).
+$(eval $(call stamp,2_3_taps,$(FLOW_DIR)/2_2_floorplan.odb flow/taps.tcl))
+$(FLOW_DIR)/2_3_taps.odb: $(STAMPS)/2_3_taps.sha256
 	$(call run_stage,taps)
 
+# Power grid
+$(eval $(call stamp,2_4_pdn,$(FLOW_DIR)/2_3_taps.odb flow/pdn.tcl))
+$(FLOW_DIR)/2_4_pdn.odb: $(STAMPS)/2_4_pdn.sha256
+	$(call run_stage,pdn)
+
 # Global placement at the real clock
-$(eval $(call stamp,3_place_gp,$(FLOW_DIR)/2_4_taps.odb flow/global_place.tcl flow/views.tcl $(CONSTRAINTS)))
+$(eval $(call stamp,3_place_gp,$(FLOW_DIR)/2_4_pdn.odb flow/global_place.tcl flow/views.tcl $(CONSTRAINTS)))
 $(FLOW_DIR)/3_place_gp.odb: $(STAMPS)/3_place_gp.sha256
 	$(call run_stage,global_place)
 

@@ -1,6 +1,6 @@
 # Global placement
 
-read_db $::env(FLOW_DIR)/2_4_taps.odb
+read_db $::env(FLOW_DIR)/2_4_pdn.odb
 source flow/views.tcl
 read_sdc constraints/flow.sdc
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl

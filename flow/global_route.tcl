@@ -38,11 +38,11 @@ set_global_routing_layer_adjustment met4 0.1
 # The router's own pin access is left for detailed routing: with it loaded
 # here, each antenna round recomputed the access of every row that got a
 # diode, and the second round had not ended after 35 minutes.
-# A run that must reach detailed routing in spite of overflow, to see every
-# class of violation, sets GRT_ALLOW_CONGESTION=1. Its overflow sits on SRAM
-# pins inside gcells that the macro blocks, which no rip-up can clear, so
-# such a run stops after five rounds instead of fifty, each of which took a
-# minute and was repeated by every incremental route.
+# The overflow sits on SRAM pins inside gcells that the macros block, which
+# no rip-up can clear and detailed routing does, so with
+# GRT_ALLOW_CONGESTION=1 (the Makefile's default) the route goes on with it
+# and stops after five rounds instead of fifty, each of which took a minute
+# and was repeated by every incremental route.
 set congestion_args {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   lappend congestion_args -allow_congestion -congestion_iterations 5

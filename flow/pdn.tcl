@@ -1,6 +1,6 @@
 # Power grid
 
-read_db $::env(FLOW_DIR)/2_2_floorplan.odb
+read_db $::env(FLOW_DIR)/2_3_taps.odb
 
 # Tie cell and SRAM supplies to the same two nets
 add_global_connection -net VPWR -pin_pattern {^VPWR$} -power
@@ -27,4 +27,4 @@ define_pdn_grid -name sram -voltage_domains CORE -macro -cells sky130_sram_1kbyt
 add_pdn_connect -grid sram -layers [list met4 $::env(SUPPLY_LAYER)]
 
 pdngen
-write_db $::env(FLOW_DIR)/2_3_pdn.odb
+write_db $::env(FLOW_DIR)/2_4_pdn.odb
