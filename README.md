@@ -50,8 +50,10 @@ Open items (each in `signoff/pending` or below):
 - LVS finds 469,346 faults at the SRAMs ("a wire touches its inner met1").
   The cause is the stage order: the power grid is built before tapcell cuts
   the rows around the macros, so the met1 rails run straight across every
-  SRAM. The taps stage must come before the grid, and every stage after it
-  runs again. The other nine LVS items pass.
+  SRAM. From commit 53c1106 the taps stage comes before the grid (no met1
+  supply shape then overlaps an SRAM); the database of run c2 predates that,
+  and the rebuild from the grid on has not finished. The other nine LVS items
+  pass.
 - DRC: see `runs/c2_signoff.rst` for whether the kit's deck finished in the
   run.
 - The global route keeps an overflow of 47 on SRAM edge pins in blocked
