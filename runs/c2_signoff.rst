@@ -37,7 +37,7 @@ Results by class
 =============================  ========  ==============================================================
 Class                          Result    Figure
 =============================  ========  ==============================================================
-Setup                          pass      every mode and corner
+Setup                          pass      every mode and corner, worst +0.237 ns
 Hold                           fail      -0.066 ns at ff_n40C_1v95 (22 endpoints), -0.019 ns at tt
 Output hold                    fail      -0.003 ns at ``bin_beam[1]``, ff_n40C_1v95
 Slew and capacitance           fail      77 pins over 1.5 ns, 7 outputs over their capacitance limit
@@ -52,6 +52,7 @@ IR drop                        pass      static, ideal supplies on the met5 pins
 Placement, grid, macros        pass
 Power                          pass
 LVS                            fail      469,346 faults at the SRAMs' edges; the other nine items pass
+DRC                            fail      58,538 m1.2 markers and one m1.7, all inside SRAM outlines
 =============================  ========  ==============================================================
 
 Hold
@@ -133,7 +134,13 @@ stage runs before the taps stage, and ``tapcell`` cuts the rows around the
 macros only then, so pdngen drew the rails on uncut rows. The router's own
 checks did not see it, because these are supply shapes under a macro's
 obstruction. The fix is to cut the rows (run the taps stage) before the grid,
-which reruns every later stage.
+which reruns every later stage. The DRC markers (58,538 of m1.2, met1
+spacing, and one of m1.7, after 62 minutes) all lie inside SRAM outlines and
+have the same cause.
+
+The run's verdict was SIGNOFF FAIL with 23 checks passed, and it wrote
+``runs/signoff.csv`` (``--record``): setup slack +0.237 ns, hold slack
+-0.066 ns, 44,848 synthesized cells, 2.47 m of wire, 120.6 mW.
 
 Own checks
 ^^^^^^^^^^

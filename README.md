@@ -24,8 +24,9 @@ filler placed and streamed. `signoff run signoff/salp_pfb.toml` has judged it
 in the `func`, `scan_shift` and `scan_capture` modes at every corner (run c2,
 flow of commit 1f65272, figures in `runs/c2_signoff.rst`). What fails
 stands in `signoff/pending` with its figure. Setup is met in every mode and
-corner; hold, port skew, slew and capacitance, antennas and LVS at the SRAM
-edges are not. The project's own checks pass on the final database: the scan
+corner (worst +0.237 ns); hold, port skew, slew and capacitance, antennas,
+and DRC and LVS at the SRAMs are not. The run's verdict is SIGNOFF FAIL, with
+23 checks passed. The project's own checks pass on the final database: the scan
 shift simulation of all eight chains, the four-state reset run, the outline
 and utilization, the port-register insertion delays and the SRAM
 read-capture clocks of design review R14, each with its self-test failing as
@@ -54,8 +55,8 @@ Open items (each in `signoff/pending` or below):
   supply shape then overlaps an SRAM); the database of run c2 predates that,
   and the rebuild from the grid on has not finished. The other nine LVS items
   pass.
-- DRC: see `runs/c2_signoff.rst` for whether the kit's deck finished in the
-  run.
+- DRC (the kit's KLayout deck, 62 minutes): 58,538 markers of m1.2 and one
+  of m1.7, all inside SRAM outlines, from the same rails.
 - The global route keeps an overflow of 47 on SRAM edge pins in blocked
   gcells; detailed routing clears it, so the flow routes on with it.
 - Two mutant survivors that no test at the ports can observe are explained in
