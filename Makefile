@@ -44,10 +44,14 @@ flow-ci: $(FLOW_DIR)/3_place_stitch.odb $(SRAM_ANTENNA_LEF)
 	@grep '^ci_check' $(LOGS)/ci_check.log
 
 # CI holds the globally placed and stitched database to the same targets,
-# and shows the check failing on an SRAM moved and a chain cut in memory
+# and shows the check failing on an SRAM moved and a chain cut in memory;
+# then the corridor's track count on the same database, and its failure on
+# a supply shape added in memory
 check-floorplan-ci: $(FLOW_DIR)/3_place_stitch.odb
 	CHECK_DB=$(FLOW_DIR)/3_place_stitch.odb $(OPENROAD) scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_DIR)/3_place_stitch.odb CHECK_SELF_TEST=1 $(OPENROAD) scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_DIR)/3_place_stitch.odb $(OPENROAD) scripts/check_corridor_tracks.tcl
+	CHECK_DB=$(FLOW_DIR)/3_place_stitch.odb CHECK_SELF_TEST=1 $(OPENROAD) scripts/check_corridor_tracks.tcl
 
 # The configuration SRAMs' input registers have no asynchronous reset, and
 # the same trace on a history SRAM must fail
@@ -66,11 +70,14 @@ check-floorplan-self-test: $(FLOW_DIR)/3_place_dp.odb
 # Stage stamps
 # A stamp holds the hash of its stage's inputs and is rewritten only when
 # that hash changes, so a stage reruns on new content and never on a date.
+# Each make writes its own temporary file, so that makes that check one
+# stamp at once do not read each other's half-written hash.
 define stamp
 $(STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(STAMPS) $(LOGS) $(REPORTS)
-	@{ sha256sum $(2); echo '$(THREADS) $(SIGNAL_LAYERS) $(SUPPLY_LAYER)' $(3); } > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	{ sha256sum $(2); echo '$(THREADS) $(SIGNAL_LAYERS) $(SUPPLY_LAYER)' $(3); } > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Run one openroad stage with its log and time

@@ -18,8 +18,9 @@ ECO_CORES ?= $(or $(SIGNOFF_CORES),4)
 define eco_copy
 build/$(1)/src.sha256: $(ECO_INPUTS) $(ECO_PATCHES_$(1)) FORCE
 	@mkdir -p build/$(1)
-	@sha256sum $(ECO_INPUTS) $(ECO_PATCHES_$(1)) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	sha256sum $(ECO_INPUTS) $(ECO_PATCHES_$(1)) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 
 build/$(1)/src/design.json: build/$(1)/src.sha256
 	@echo "$(1): copying the base sources to build/$(1)/src"

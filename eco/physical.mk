@@ -127,3 +127,40 @@ build/eco2/6_final.gds: $(STAMPS)/eco2_gds.sha256 build/eco2/6_final.def build/e
 	$(call eco_gds,eco2)
 
 eco2: build/eco2/1_synth.v build/eco2/6_final.odb build/eco2/6_final.def build/eco2/6_final.v build/eco2/6_final.gds
+
+# ---------------------------------------------------------------------------
+# Extraction, own checks and hand-off views of each revision
+# ---------------------------------------------------------------------------
+
+# Extraction of the revision's routed database at both corners, by the
+# closure stage's script, for the own timing checks
+define eco_extract
+$$(eval $$(call stamp,$(1)_extract,build/$(1)/6_final.odb flow/extract.tcl))
+build/$(1)/extract_slow.spef build/$(1)/extract_fast.spef &: $$(STAMPS)/$(1)_extract.sha256
+	$$(call run_script,$(1)_extract,extract,EXTRACT_DB=build/$(1)/6_final.odb EXTRACT_SPEF=build/$(1)/extract_CORNER.spef)
+endef
+$(eval $(call eco_extract,eco1))
+$(eval $(call eco_extract,eco2))
+
+# The own checks of one revision, with the revision's database, netlist,
+# extraction and simulation folder; make eco1-check-port-skew runs
+# check-port-skew on revision 1, and so on. Run one make at a time on a
+# build folder: makes side by side would build the same files at once.
+ECO_CHECKS := scan-sim scan-sim-self-test xprop-sim xprop-sim-self-test check-outline check-outline-self-test \
+  check-port-skew check-port-skew-self-test check-sram-clock check-sram-clock-self-test \
+  check-corridor check-corridor-self-test
+ECO_CHECK_VARS = NETLIST=build/$(1)/6_final.v SIM_BUILD=build/$(1)/sim CHECK_DB=build/$(1)/6_final.odb \
+  CHECK_SPEF=build/$(1)/extract_CORNER.spef HANDOFF_DB=build/$(1)/6_final.odb HANDOFF_GDS=build/$(1)/6_final.gds \
+  HANDOFF_DIR=build/$(1)/handoff
+define eco_checks
+.PHONY: $(addprefix $(1)-,$(ECO_CHECKS))
+$(addprefix $(1)-,$(ECO_CHECKS)): $(1)-%: $(1) build/$(1)/extract_slow.spef build/$(1)/extract_fast.spef
+	$$(MAKE) --no-print-directory $$* $(call ECO_CHECK_VARS,$(1))
+
+# The revision's hand-off views, by the base's recipes
+.PHONY: $(1)-handoff
+$(1)-handoff: $(1)
+	$$(MAKE) --no-print-directory handoff-base $(call ECO_CHECK_VARS,$(1))
+endef
+$(eval $(call eco_checks,eco1))
+$(eval $(call eco_checks,eco2))

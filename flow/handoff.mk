@@ -14,9 +14,14 @@ HANDOFF_SPEF := $(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/salp_pf
 
 export HANDOFF_DB HANDOFF_DIR HANDOFF_PARASITICS
 
-.PHONY: handoff handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds
+.PHONY: handoff handoff-base handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds
 
-handoff: handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds
+# The views of every revision: the base's in build/handoff, each ECO
+# revision's in build/eco1/handoff and build/eco2/handoff (eco/physical.mk)
+handoff: handoff-base eco1-handoff eco2-handoff
+
+# The views of one database
+handoff-base: handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds
 handoff-netlist: $(HANDOFF_DIR)/salp_pfb.v
 handoff-lef: $(HANDOFF_DIR)/salp_pfb.lef
 handoff-lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/salp_pfb_$(corner).lib)
@@ -30,8 +35,9 @@ handoff-gds: $(HANDOFF_DIR)/salp_pfb.gds
 define handoff_stamp
 $(HANDOFF_STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $(HANDOFF_STAMPS) $(HANDOFF_LOGS)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+	@new=$$$$(mktemp $$@.XXXXXX); \
+	sha256sum $(2) > $$$$new; \
+	if cmp -s $$$$new $$@; then rm -f $$$$new; else mv $$$$new $$@; echo "$(1): inputs changed"; fi
 endef
 
 # Run one openroad session with its log and time

@@ -42,3 +42,12 @@ check-sram-clock: $(CHECK_DB) $(SRAM_FLOW_LIB)
 
 check-sram-clock-self-test: $(CHECK_DB) $(SRAM_FLOW_LIB)
 	$(call each_corner,check_sram_clock,CHECK_SELF_TEST=1)
+
+# met3 tracks free for the soft-decision bus at every cut line through the
+# corridor
+check-corridor: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_corridor_tracks.tcl
+
+# The same check with a supply shape added at the worst cut line must fail
+check-corridor-self-test: $(CHECK_DB)
+	CHECK_DB=$(CHECK_DB) CHECK_SELF_TEST=1 $(CHECK_OPENROAD) scripts/check_corridor_tracks.tcl

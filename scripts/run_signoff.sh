@@ -1,12 +1,20 @@
 #!/usr/bin/env bash
 # Salp-PFB sign-off run
+#
+# Builds the base to GDS and both ECO revisions on it, then runs the sign-off
+# command of each revision and the project's own steps on each. The three
+# commands run side by side, SIGNOFF_JOBS cores each (4 by default, 12 of the
+# machine's 15), while the own steps run one after another beside them.
+# SIGNOFF_ARGS passes options such as --record or --release to each command.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/signoff_steps
+rm -f build/signoff_steps/*.log
 passed=0
 failed=0
 failures=()
+jobs=${SIGNOFF_JOBS:-4}
 
 # run one step and count it
 step() {
@@ -30,15 +38,37 @@ if ! make gds build/flow/6_final.v views; then
   echo "signoff: the flow did not reach the GDS"
   exit 1
 fi
+if ! make eco1 eco2; then
+  echo "signoff: the ECO revisions were not built"
+  exit 1
+fi
 
-# SIGNOFF_ARGS passes options such as --record to the command
-step command signoff run signoff/salp_pfb.toml ${SIGNOFF_ARGS:-}
+# The three sign-off commands, in the background
+# Each writes its exit code and time to a result file as it ends.
+declare -A command_pid
+for config in salp_pfb salp_pfb_eco1 salp_pfb_eco2; do
+  echo "signoff: step ${config}_command: signoff run signoff/$config.toml -j $jobs ${SIGNOFF_ARGS:-}"
+  rm -f "build/signoff_steps/${config}_command.result"
+  (
+    start=$SECONDS
+    # shellcheck disable=SC2086
+    signoff run "signoff/$config.toml" -j "$jobs" ${SIGNOFF_ARGS:-} >"build/signoff_steps/${config}_command.log" 2>&1
+    status=$?
+    echo "$status $((SECONDS - start))" >"build/signoff_steps/${config}_command.result"
+    exit $status
+  ) &
+  command_pid[$config]=$!
+done
+
+# Own steps of the base
 step scan_sim make scan-sim
 step scan_sim_self_test make scan-sim-self-test
 step xprop_sim make xprop-sim
 step xprop_sim_self_test make xprop-sim-self-test
 step outline make check-outline
 step outline_self_test make check-outline-self-test
+step corridor make check-corridor
+step corridor_self_test make check-corridor-self-test
 # The timing checks read the flow's extraction of the routed database at
 # each corner (the closure stage writes it; filler adds no wire)
 spef=CHECK_SPEF=build/flow/closure/after_CORNER.spef
@@ -47,9 +77,38 @@ step port_skew_self_test make check-port-skew-self-test "$spef"
 step sram_clock make check-sram-clock "$spef"
 step sram_clock_self_test make check-sram-clock-self-test "$spef"
 step worst_paths make worst-paths
-step handoff make handoff
+step handoff make handoff-base
 
-grep -h '^SIGNOFF' build/signoff_steps/command.log || true
+# Own steps of each revision, on its database, netlist and extraction
+for revision in eco1 eco2; do
+  for check in scan-sim scan-sim-self-test xprop-sim xprop-sim-self-test check-outline check-outline-self-test \
+    check-corridor check-corridor-self-test check-port-skew check-port-skew-self-test \
+    check-sram-clock check-sram-clock-self-test handoff; do
+    step "${revision}_${check#check-}" make "$revision-$check"
+  done
+done
+
+# Collect the commands
+for config in salp_pfb salp_pfb_eco1 salp_pfb_eco2; do
+  name=${config}_command
+  wait "${command_pid[$config]}"
+  status=1
+  seconds=0
+  if [ -s "build/signoff_steps/$name.result" ]; then
+    read -r status seconds <"build/signoff_steps/$name.result"
+  fi
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "signoff: step $name passed in $seconds s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: step $name FAILED in $seconds s; last lines:"
+    tail -n 20 "build/signoff_steps/$name.log"
+  fi
+  grep -h '^SIGNOFF' "build/signoff_steps/$name.log" || true
+done
+
 echo "signoff: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -1,7 +1,7 @@
 # Gate-level simulations of the netlist
 
 NETLIST ?= build/flow/6_final.v
-SIM_BUILD := build/sim
+SIM_BUILD ?= build/sim
 SIM_OPENROAD := openroad -no_init -threads 4 -exit
 SIM_SRAM_MODEL := $(SIM_BUILD)/sram_model.v
 SIM_SRAM_SOURCE := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog/sky130_sram_1kbyte_1rw1r_32x256_8.v
