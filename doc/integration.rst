@@ -3,14 +3,19 @@ Salp-PFB integration notes
 
 This note is for you if you place ``salp_pfb`` in the demodulator chip. The
 function is in *Salp-PFB specification* and the ports and registers in
-*Salp-PFB interface*. The block has been routed (run c2) but is not signed off:
-its open items are in the README and ``signoff/pending``. The hand-off views
-are built from the routed database by ``make handoff``.
+*Salp-PFB interface*. The block has three revisions, each signed off with its
+own configuration: the base (run f1), ECO 1 with rounding and saturation at the
+FFT output, and ECO 2 on top of it with the sticky saturation flags in STATUS
+(*Revisions* in the specification). ECO 2 is the latest and holds both
+changes. The README says what is signed off and what is open, with the run and
+commit of each figure. ``make handoff`` builds the hand-off views of all three
+revisions from their routed databases.
 
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle, 3151.68 x 1575.84 um in run p1, with its long
+The block is a 2:1 rectangle, 3151.68 x 1575.84 um (run f1, the same in every
+revision, since the ECOs keep the outline, pins and pin order), with its long
 edges north and south. The pin order is ``flow/pin_order.cfg``:
 
 =======  =============================================================
@@ -30,10 +35,13 @@ Power
 -----
 
 The block's supply pins are its met5 horizontal straps, which are part of the
-chip grid. Connect the chip grid to them on met5. The SRAMs draw about 5 mW
-each (an estimate), and the static drop inside the block has not been measured
-yet. The 3% drop limit of the specification is shared between the block and
-the chip grid above it, so agree the split before the chip grid is drawn.
+chip grid. Connect the chip grid to them on met5. Sign-off gives 122.0 mW at
+the typical corner in run f1, 71.2 mW of it in the nine SRAMs (an estimate,
+from the macro's typical-only view). Its static drop inside the block, 0.70 mV
+(0.04%), is computed with ideal supplies on every met5 strap, not with the
+chip's bumps. The 3% drop limit of the specification is shared between the
+block and the chip grid above it, so agree the split before the chip grid is
+drawn.
 
 Clocks and resets
 -----------------
@@ -70,6 +78,26 @@ Bring-up
 
 To change a beam's map or filter, clear its enable bit, wait until its STATUS
 running bit reads 0, write the words, and enable it again.
+
+What the revisions change for you
+---------------------------------
+
+No revision changes a port, a pin, the outline, the clock tree or a timing
+constraint.
+
+- ECO 1 rounds each FFT output to the nearest value, ties to even, and
+  saturates it to 16 bits, where the base truncates it. Every bin that leaves
+  the block can differ from the base's by one step of the last bit, and bins
+  that would wrap in the base now stay at 32,767 or −32,768. The latency and
+  the throughput stay those of the base.
+- ECO 2 adds the sticky flags ``saturation[3:0]`` in STATUS bits 11:8, one per
+  beam, set when the ECO 1 scaling saturates I or Q of an element of an
+  emitted frame of that beam, and cleared by writing 1 to the bit. Bits 11:8
+  read 0 in the base and in ECO 1, so software that writes 0 there behaves as
+  before. ``rst_core_n`` clears the flags; ``presetn`` alone leaves them.
+  Clear a disabled beam's flag only after its ``running`` bit reads 0. The
+  rules for a clear that meets a new saturation are in the specification
+  (*ECO 2: saturation flags*).
 
 Checking a bit-true model against ECO 1
 ---------------------------------------
@@ -143,15 +171,16 @@ File                    Target               Contents
 ``salp_pfb_slow.lib``   ``handoff-lib``      Timing model at ss, 1.60 V, 100 C
 ``salp_pfb_fast.lib``   ``handoff-lib``      Timing model at ff, 1.95 V, -40 C
 ``salp_pfb_slow.spef``  ``handoff-spef``     Parasitics extracted by OpenRCX
-``salp_pfb_fast.spef``  ``handoff-spef``     with the rules of the sky130hd
-                                             platform
+                                             with the kit's maximum rules
+``salp_pfb_fast.spef``  ``handoff-spef``     The same with the kit's minimum
+                                             rules
 ``salp_pfb.sdc``        ``handoff-sdc``      Functional constraints as read
                                              after the clock tree
 ======================  ===================  ===================================
 
-The platform's extraction rules (``rcx_patterns.rules``) hold one process
-corner, so the two SPEF files contain the same parasitics. Sign-off extracts
-its own.
+The two SPEF files come from the extraction that the closure stage and the
+project's own timing checks use (``flow/extract.tcl``), with the kit's OpenRCX
+rules for maximum and minimum wires. Sign-off extracts its own.
 
 Each timing model is written in an OpenROAD session that has loaded the cell
 Liberty of its own corner, the SRAM view, the SPEF and the functional

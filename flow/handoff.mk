@@ -66,9 +66,9 @@ $(eval $(call handoff_stamp,handoff_lef,$(HANDOFF_DB) flow/handoff_lef.tcl))
 $(HANDOFF_DIR)/salp_pfb.lef: $(HANDOFF_STAMPS)/handoff_lef.sha256
 	$(call run_handoff,handoff_lef,handoff_lef,,$@)
 
-# Parasitics, one extraction for both corners
-HANDOFF_RULES := $(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-$(eval $(call handoff_stamp,handoff_spef,$(HANDOFF_DB) flow/handoff_spef.tcl $(HANDOFF_RULES)))
+# Parasitics, one extraction for each corner with the kit's rules
+HANDOFF_RULES := $(foreach extremum,max min,$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$(extremum).calibre)
+$(eval $(call handoff_stamp,handoff_spef,$(HANDOFF_DB) flow/handoff_spef.tcl flow/extract.tcl $(HANDOFF_RULES)))
 $(HANDOFF_DIR)/salp_pfb_slow.spef $(HANDOFF_DIR)/salp_pfb_fast.spef &: $(HANDOFF_STAMPS)/handoff_spef.sha256
 	$(call run_handoff,handoff_spef,handoff_spef,,$(HANDOFF_DIR)/salp_pfb_slow.spef $(HANDOFF_DIR)/salp_pfb_fast.spef)
 

@@ -1,19 +1,10 @@
 # Parasitics for hand-off
+#
+# The same extraction as the closure stage's and the own timing checks':
+# the kit's OpenRCX rules, the maximum set for the slow corner and the
+# minimum set for the fast one, one file for each. Sign-off extracts its own.
 
-read_db $::env(HANDOFF_DB)
-
-# Extract with the platform's rules
-# The rules file holds one process corner (model 0), so the slow and fast
-# files carry the same parasitics. They are written for the top's timing with
-# the hand-off views, since sign-off extracts its own.
-set rules $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-puts "handoff_spef: extracting with $rules"
-define_process_corner -ext_model_index 0 rcx_model_0
-extract_parasitics -ext_model_file $rules -corner 0
-
-# Write one file for each timing corner
-foreach corner {slow fast} {
-  set spef $::env(HANDOFF_DIR)/salp_pfb_$corner.spef
-  puts "handoff_spef: writing $spef"
-  write_spef $spef
-}
+set ::env(EXTRACT_DB) $::env(HANDOFF_DB)
+set ::env(EXTRACT_SPEF) $::env(HANDOFF_DIR)/salp_pfb_CORNER.spef
+puts "handoff_spef: extracting $::env(HANDOFF_DB) by flow/extract.tcl"
+source [file join [file dirname [info script]] extract.tcl]
