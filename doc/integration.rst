@@ -151,32 +151,40 @@ chain order of a build is in ``build/flow/reports/3_scan_chains.txt``, and
 Hand-off views
 --------------
 
-``make handoff`` writes the views from the routed database
-(``build/flow/6_final.odb``) into ``build/handoff``. You can also build each
-view alone with its target in the table.
+``make handoff`` writes the views of each revision from its routed database:
+the base's from ``build/flow/6_final.odb`` into ``build/handoff``, ECO 1's from
+``build/eco1/6_final.odb`` into ``build/eco1/handoff`` and ECO 2's from
+``build/eco2/6_final.odb`` into ``build/eco2/handoff``. Each SDC file and each
+timing model is written in an OpenROAD session of its own. ``make
+handoff-base`` writes the base's views alone, and ``make eco1-handoff`` or
+``make eco2-handoff`` one revision's. Each folder holds the files of the
+table, and you can build one view of the base alone with its target.
 
-======================  ===================  ===================================
-File                    Target               Contents
-======================  ===================  ===================================
-``salp_pfb.gds``        ``handoff-gds``      Layout as streamed by the flow, with
-                                             the SRAM layouts
-``salp_pfb.lef``        ``handoff-lef``      Abstract with the outline, the
-                                             signal pins and the met5 supply
-                                             straps. Every layer from li1 to
-                                             met5 is blocked over the outline.
-``salp_pfb.v``          ``handoff-netlist``  Netlist without supply pins. Taps,
-                                             fill and decaps are left out.
-``salp_pfb.pg.v``       ``handoff-netlist``  Netlist with supply pins and every
-                                             cell, for LVS
-``salp_pfb_slow.lib``   ``handoff-lib``      Timing model at ss, 1.60 V, 100 C
-``salp_pfb_fast.lib``   ``handoff-lib``      Timing model at ff, 1.95 V, -40 C
-``salp_pfb_slow.spef``  ``handoff-spef``     Parasitics extracted by OpenRCX
-                                             with the kit's maximum rules
-``salp_pfb_fast.spef``  ``handoff-spef``     The same with the kit's minimum
-                                             rules
-``salp_pfb.sdc``        ``handoff-sdc``      Functional constraints as read
-                                             after the clock tree
-======================  ===================  ===================================
+==============================  ===================  ===================================
+File                            Target               Contents
+==============================  ===================  ===================================
+``salp_pfb.gds``                ``handoff-gds``      Layout as streamed by the flow, with
+                                                     the SRAM layouts
+``salp_pfb.lef``                ``handoff-lef``      Abstract with the outline, the
+                                                     signal pins and the met5 supply
+                                                     straps. Every layer from li1 to
+                                                     met5 is blocked over the outline.
+``salp_pfb.v``                  ``handoff-netlist``  Netlist without supply pins. Taps,
+                                                     fill and decaps are left out.
+``salp_pfb.pg.v``               ``handoff-netlist``  Netlist with supply pins and every
+                                                     cell, for LVS
+``salp_pfb_slow.lib``           ``handoff-lib``      Timing model at ss, 1.60 V, 100 C
+``salp_pfb_fast.lib``           ``handoff-lib``      Timing model at ff, 1.95 V, -40 C
+``salp_pfb_slow.spef``          ``handoff-spef``     Parasitics extracted by OpenRCX
+                                                     with the kit's maximum rules
+``salp_pfb_fast.spef``          ``handoff-spef``     The same with the kit's minimum
+                                                     rules
+``salp_pfb_func.sdc``           ``handoff-sdc``      Functional constraints as read
+                                                     after the clock tree
+``salp_pfb_scan_shift.sdc``     ``handoff-sdc``      Scan shift constraints, the same
+``salp_pfb_scan_capture.sdc``   ``handoff-sdc``      Scan capture constraints, the same
+``salp_pfb.odb``                ``handoff-odb``      The routed database with filler
+==============================  ===================  ===================================
 
 The two SPEF files come from the extraction that the closure stage and the
 project's own timing checks use (``flow/extract.tcl``), with the kit's OpenRCX
@@ -197,8 +205,9 @@ driver. The models do contain the block's derates (5% for on-chip variation and
 of them. The SRAM has a typical view only, so the models' figures for paths
 through an SRAM are estimates.
 
-The SDC keeps the input drivers and the 10 fF output loads with which the block
-is timed. Each port delay refers to the register nearest the mean clock arrival
+The SDC files keep the input drivers and the 10 fF output loads with which
+the block is timed. The scan modes hold ``test_mode``, ``scan_en`` and the
+resets by case analysis and run both clocks at 20 MHz. Each port delay refers to the register nearest the mean clock arrival
 at the slow corner (``-reference_pin``).
 
 The abstract carries no antenna data, so ``check_antennas`` in your chip does

@@ -6,6 +6,7 @@ HANDOFF_DIR ?= build/handoff
 HANDOFF_STAMPS := $(HANDOFF_DIR)/stamps
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CORNERS := slow fast
+HANDOFF_MODES := func scan_shift scan_capture
 
 # Timing sessions read the SPEF of their corner. An unrouted database has
 # none, so early views of one take HANDOFF_PARASITICS=placement.
@@ -14,20 +15,21 @@ HANDOFF_SPEF := $(if $(filter spef,$(HANDOFF_PARASITICS)),$(HANDOFF_DIR)/salp_pf
 
 export HANDOFF_DB HANDOFF_DIR HANDOFF_PARASITICS
 
-.PHONY: handoff handoff-base handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds
+.PHONY: handoff handoff-base handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds handoff-odb
 
 # The views of every revision: the base's in build/handoff, each ECO
 # revision's in build/eco1/handoff and build/eco2/handoff (eco/physical.mk)
 handoff: handoff-base eco1-handoff eco2-handoff
 
 # The views of one database
-handoff-base: handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds
+handoff-base: handoff-netlist handoff-lef handoff-lib handoff-spef handoff-sdc handoff-gds handoff-odb
 handoff-netlist: $(HANDOFF_DIR)/salp_pfb.v
 handoff-lef: $(HANDOFF_DIR)/salp_pfb.lef
 handoff-lib: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/salp_pfb_$(corner).lib)
 handoff-spef: $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/salp_pfb_$(corner).spef)
-handoff-sdc: $(HANDOFF_DIR)/salp_pfb.sdc
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/salp_pfb_$(mode).sdc)
 handoff-gds: $(HANDOFF_DIR)/salp_pfb.gds
+handoff-odb: $(HANDOFF_DIR)/salp_pfb.odb
 
 # Hand-off stamps
 # Like the stage stamps, each holds the hash of its inputs, but not the
@@ -86,10 +88,17 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_stamp,handoff_lib_$(co
 $(HANDOFF_DIR)/salp_pfb_%.lib: $(HANDOFF_STAMPS)/handoff_lib_%.sha256 $(HANDOFF_MODEL_SDC)
 	$(call run_handoff,handoff_lib_$*,handoff_lib,HANDOFF_CORNER=$* HANDOFF_MODEL_SDC=$(HANDOFF_MODEL_SDC),$@)
 
-# Functional constraints as read after the tree
-$(eval $(call handoff_stamp,handoff_sdc,$(HANDOFF_DB) flow/handoff_sdc.tcl $(CONSTRAINTS) $(SRAM_FLOW_LIB) $(subst %,slow,$(HANDOFF_SPEF))))
-$(HANDOFF_DIR)/salp_pfb.sdc: $(HANDOFF_STAMPS)/handoff_sdc.sha256
-	$(call run_handoff,handoff_sdc,handoff_sdc,,$@)
+# Constraints of each mode as read after the tree, in a session each
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_stamp,handoff_sdc_$(mode),$(HANDOFF_DB) flow/handoff_sdc.tcl $(CONSTRAINTS) $(SRAM_FLOW_LIB) $(subst %,slow,$(HANDOFF_SPEF)))))
+$(HANDOFF_DIR)/salp_pfb_%.sdc: $(HANDOFF_STAMPS)/handoff_sdc_%.sha256
+	$(call run_handoff,handoff_sdc_$*,handoff_sdc,HANDOFF_MODE=$*,$@)
+
+# Routed database
+$(eval $(call handoff_stamp,handoff_odb,$(HANDOFF_DB)))
+$(HANDOFF_DIR)/salp_pfb.odb: $(HANDOFF_STAMPS)/handoff_odb.sha256
+	@echo "handoff_odb: copying $(HANDOFF_DB)"
+	@cp $(HANDOFF_DB) $@
+	@test -s $@ || { rm -f $@; echo "handoff_odb: FAILED, $(HANDOFF_DB) is empty"; exit 1; }
 
 # GDS
 $(eval $(call handoff_stamp,handoff_gds,$(HANDOFF_GDS)))

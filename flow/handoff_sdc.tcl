@@ -1,4 +1,13 @@
-# Functional constraints for hand-off
+# Constraints of one mode for hand-off
+#
+# HANDOFF_MODE names the mode (func, scan_shift, scan_capture) and its file
+# under constraints/. Each mode is written in a session of its own, since
+# OpenSTA adds the constraints of a second read_sdc to the first.
+
+set mode $::env(HANDOFF_MODE)
+if {[lsearch -exact {func scan_shift scan_capture} $mode] < 0} {
+  error "handoff_sdc: unknown mode $mode"
+}
 
 read_db $::env(HANDOFF_DB)
 
@@ -16,12 +25,12 @@ if {$::env(HANDOFF_PARASITICS) eq "spef"} {
   estimate_parasitics -placement
 }
 
-# Read the functional constraints after the tree
+# Read the mode's constraints after the tree
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Write them out with every port and pin resolved
-set sdc $::env(HANDOFF_DIR)/salp_pfb.sdc
+set sdc $::env(HANDOFF_DIR)/salp_pfb_$mode.sdc
 puts "handoff_sdc: writing $sdc"
 write_sdc -no_timestamp $sdc
