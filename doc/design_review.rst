@@ -61,7 +61,7 @@ stays in the table and is listed under *Open items* in the README.
      - high
      - Two of four met3 tracks per row pass the via stacks, so a 200 um corridor gives 74 to 118 tracks against 129 bus nets.
      - A corridor of about 280 um as a placement blockage for all but the bus's own cells, and a met3 budget per cut line.
-     - floorplan check, global-route overflow in the runs table
+     - ``make check-corridor`` on the placed and routed databases of every revision (of 412 tracks, at least 263 free at every cut line on run f1's base and on ECO 1, 260 on ECO 2; supply shapes take one track in four, not two), global-route overflow in the runs table. The bus itself runs on met1 in the middle of the corridor, not on met3 (specification, *Soft-decision corridor*).
    * - R10
      - medium
      - Macro pin edges fell 3.8 and 3.0 um from a 6.9 um routing-grid line, where overflow was seen at 2.5 and 3.6 um.
@@ -149,7 +149,7 @@ their figures come from the runs of the ECO scripts on run f1's base
      - medium
      - Five nets run from the FFT in the middle of the band to the register file by ``u_hist2``, along or across the soft-decision corridor.
      - The ECO 2 script puts two or three repeaters on each of these nets (22 in all, over 1.0 to 1.5 mm). Decoding the set term per beam next to the FFT (four wires) is an RTL change that is not made, because the ECO scripts are built on the current RTL.
-     - ``routing``, ``slack`` and ``electrical`` of ``signoff/salp_pfb_eco2.toml``, which pass. The corridor's track count was not checked on the ECO databases, since the floorplan check reads the placed base only.
+     - ``routing``, ``slack`` and ``electrical`` of ``signoff/salp_pfb_eco2.toml``, which pass. ``make eco2-check-corridor`` on the ECO 2 database leaves at least 260 met3 tracks free for the bus at every cut line (263 on the base).
    * - E6
      - medium
      - The plan did not say what ``reg_rdata[11:8]`` holds on CTRL or other reads, how the bits reach PRDATA with ``pfb_apb_bridge`` outside the change list, nor update the interface table.

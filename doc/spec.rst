@@ -546,9 +546,10 @@ fast, hold           +0.347, +0.221      +0.582, +0.563    +0.582, +0.563
 The rounding increment and the saturation select take about 3.3 ns of the
 slow corner's setup slack through the step, and the design's worst setup
 (+0.069 ns) and hold (+0.099 ns) stay those of the base. Both revisions give
-SIGNOFF PASS with their own configurations. Of the checks listed above, the corridor's
-track check was not run on the ECO databases, because the project's floorplan
-check reads only the placed base.
+SIGNOFF PASS with their own configurations. The corridor's track check
+(``make eco1-check-corridor``, ``make eco2-check-corridor``) leaves at least
+263 met3 tracks free for the bus at every cut line after ECO 1 and 260 after
+ECO 2, against 129 needed.
 
 ECO sources
 ^^^^^^^^^^^
@@ -722,7 +723,25 @@ blockage that admits only the bus's own registers and repeaters. The FIR's lanes
 sit above it (history capture and multipliers) and below it (coefficient capture
 and lane rotation). The 72 rotated coefficient bits cross the corridor on met2
 and met4. Each vertical cut line through the band keeps at least 129 met3 tracks
-free for the bus, which the floorplan check counts.
+free for the bus. ``make check-corridor`` counts them on a placed or routed
+database: between the two register stages' regions, a met3 track is taken at
+a cut line where a supply shape on met3 (a via stack's pad) or a macro comes
+within a wire width and spacing of it, or where a signal net other than the
+bus runs on it across the line. Of the 412 met3 tracks in the band, the supply
+shapes take at most 103 at any cut line, about one in four rather than the two
+in four of the estimate above. On run f1's routed base, other nets' wires take
+up to 46 more, so at least 263 tracks stay free for the bus at every cut line;
+after ECO 1 also 263, and after ECO 2, whose repeaters run along the corridor,
+260.
+
+The router does not use them. In run f1 the 129 bus nets cross the middle of
+the corridor on met1: 338 mm of their horizontal wire between the two stages
+lies on met1 and 26 mm on met3, although the global route takes 80% of met1's
+capacity away in the corridor. The antenna stage then adds diodes along those
+met1 runs: 4,371 of the final database's diodes sit on 514 nets of the pipe
+(nets named under ``u_sd_pipe`` and on the sdi and sdo ports). Routing, DRC, LVS and antenna checks pass on the result, and the
+bus's timing is met, so the layer is not a fault of the function, but the
+met3 budget that the floorplan holds is not what carries the bus.
 
 ECO whitespace
 ^^^^^^^^^^^^^^

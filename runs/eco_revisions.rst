@@ -46,9 +46,22 @@ those of the base in both. The scan shift simulation of the ECO 2 netlist
 passes on every chain, and the SRAM read-capture check passes on both
 databases (least slack 0.032 ns, fast corner).
 
-Not checked
------------
+Own checks and hand-off views
+-----------------------------
 
-The corridor's track count was not checked on the ECO databases. The make
-targets of the ECO layouts are not in CI, and no hand-off views were built
-for either revision.
+In the following session the own checks ran on both revisions' databases of
+this record (``make eco1-CHECK`` and ``make eco2-CHECK``, one make at a time),
+and all passed with their self-tests: scan shift and four-state simulations of
+the routed netlist, outline, corridor tracks, port-register skew and SRAM read
+capture on the revision's own extraction. The corridor check leaves at least
+263 met3 tracks free for the bus at every cut line after ECO 1 and 260 after
+ECO 2 (129 needed). The clk_core port registers' clock arrives between 4.917
+and 5.343 ns at the slow corner after ECO 1, as on the base, and between 4.926
+and 5.345 ns after ECO 2, whose new flip-flops load three leaves (spread 0.419
+ns, limit 0.5). ``make eco1-handoff`` and
+``make eco2-handoff`` built each revision's views. The release run (record
+``runs/r1_release.rst``) builds and checks all of this again from an empty
+build folder.
+
+The make targets of the ECO layouts are not in CI, since they start from the
+routed base, which CI does not build.

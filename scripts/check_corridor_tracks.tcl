@@ -12,7 +12,7 @@
 #   a wire width and spacing of the track, or where a signal net other than
 #   the bus has a met3 wire on the track across the cut line
 # - a bus net is one that the trace from an sdi port reaches through
-#   buffers and the corridor's flip-flops (D to Q)
+#   buffers and the pipe's flip-flops (u_sd_pipe, D to Q)
 #
 # It passes when every cut line keeps 129 tracks or more. On a routed
 # database it also prints how many bus nets cross the worst cut line, on
@@ -153,7 +153,7 @@ proc collect_supply {} {
 collect_supply
 
 # The bus nets, traced from the sdi ports through buffers and the pipe's
-# flip-flops (D to Q) to the sdo ports
+# flip-flops (u_sd_pipe, D to Q) to the sdo ports
 set bus {}
 set front {}
 foreach term [$block getBTerms] {
@@ -180,11 +180,8 @@ while {[llength $front]} {
       set output ""
       if {$pin eq "A" && [regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
         set output X
-      } elseif {$pin eq "D" && [regexp {__s?e?df} $master]} {
-        set group [$inst getGroup]
-        if {$group ne "NULL" && [string match soft_decision_* [$group getName]]} {
-          set output Q
-        }
+      } elseif {$pin eq "D" && [regexp {__s?e?df} $master] && [string match u_sd_pipe/* [$inst getName]]} {
+        set output Q
       }
       if {$output eq ""} continue
       set out_term [$inst findITerm $output]
