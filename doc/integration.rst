@@ -47,9 +47,23 @@ Clocks and resets
 -----------------
 
 ``clk_core`` (75 MHz) and ``pclk`` (50 MHz) are asynchronous to each other.
-Port budgets count from the mean clock arrival at the block's registers. In
-run f1, on the flow's extraction of the closed database, that arrival at the
-port registers is:
+Port budgets count from the mean clock arrival at the block's registers
+(*Timing budgets* in the specification): the block takes the share below of
+each clock period for its own side of a port, and your chip has the rest.
+
+=====================  =============  ==============================
+Ports                  Block's share  Clock
+=====================  =============  ==============================
+``smp_*`` in           5.3 ns         clk_core, 13.333 ns
+``apb_*`` in and out   8 ns           pclk, 20 ns
+``bin_*`` out          6.0 ns         clk_core
+``sdi_*`` in           6.7 ns         clk_core
+``sdo_*`` out          5.3 ns         clk_core
+=====================  =============  ==============================
+
+Your chip must bring the clocks to the block's ports so that the block's
+insertion delay below is counted once. In run f1, on the flow's extraction of
+the closed database, the clock arrival at the port registers is:
 
 ==========  =====================  =====================
 Clock       ss_100C_1v60           ff_n40C_1v95
@@ -59,7 +73,11 @@ pclk        0.973 to 1.009 ns      0.374 to 0.391 ns
 ==========  =====================  =====================
 
 The clk_core spread is within the 0.5 ns port-register skew limit of the
-specification at both corners.
+specification at both corners. ECO 1 leaves these arrivals as they are. ECO 2
+hangs its new flip-flops on three existing leaves, and clk_core then arrives
+between 4.926 and 5.345 ns at the slow corner and between 1.826 and 2.017 ns
+at the fast one (own check on each revision's extraction; the release run's
+record gives the figures of its build).
 
 Hold each reset for at least 160 ns in functional mode. After ``rst_core_n`` rises,
 samples are accepted from the second ``clk_core`` edge after the first one that
