@@ -3,9 +3,12 @@
 #
 # Builds the base to GDS and both ECO revisions on it, then runs the sign-off
 # command of each revision and the project's own steps on each. The three
-# commands run side by side, SIGNOFF_JOBS cores each (4 by default, 12 of the
-# machine's 15), while the own steps run one after another beside them.
-# SIGNOFF_ARGS passes options such as --record or --release to each command.
+# commands run one after another in the background, SIGNOFF_JOBS cores each
+# (4 by default), while the own steps run one after another beside them. The
+# commands do not run side by side: in run r1 three of them at 4 cores each
+# ran out of the machine's 47 GB, and the kernel killed a routing check of
+# 8.5 GB. SIGNOFF_ARGS passes options such as --record or --release to each
+# command.
 set -uo pipefail
 
 cd "$(dirname "$0")/.."
@@ -43,22 +46,22 @@ if ! make eco1 eco2; then
   exit 1
 fi
 
-# The three sign-off commands, in the background
+# The three sign-off commands, one after another, in the background
 # Each writes its exit code and time to a result file as it ends.
-declare -A command_pid
-for config in salp_pfb salp_pfb_eco1 salp_pfb_eco2; do
-  echo "signoff: step ${config}_command: signoff run signoff/$config.toml -j $jobs ${SIGNOFF_ARGS:-}"
+configs=(salp_pfb salp_pfb_eco1 salp_pfb_eco2)
+for config in "${configs[@]}"; do
   rm -f "build/signoff_steps/${config}_command.result"
-  (
+done
+(
+  for config in "${configs[@]}"; do
+    echo "signoff: step ${config}_command: signoff run signoff/$config.toml -j $jobs ${SIGNOFF_ARGS:-}"
     start=$SECONDS
     # shellcheck disable=SC2086
     signoff run "signoff/$config.toml" -j "$jobs" ${SIGNOFF_ARGS:-} >"build/signoff_steps/${config}_command.log" 2>&1
-    status=$?
-    echo "$status $((SECONDS - start))" >"build/signoff_steps/${config}_command.result"
-    exit $status
-  ) &
-  command_pid[$config]=$!
-done
+    echo "$? $((SECONDS - start))" >"build/signoff_steps/${config}_command.result"
+  done
+) &
+commands_pid=$!
 
 # Own steps of the base
 step scan_sim make scan-sim
@@ -89,9 +92,9 @@ for revision in eco1 eco2; do
 done
 
 # Collect the commands
-for config in salp_pfb salp_pfb_eco1 salp_pfb_eco2; do
+wait "$commands_pid"
+for config in "${configs[@]}"; do
   name=${config}_command
-  wait "${command_pid[$config]}"
   status=1
   seconds=0
   if [ -s "build/signoff_steps/$name.result" ]; then
