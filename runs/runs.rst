@@ -26,9 +26,15 @@ e1     0546137  GDS, make signoff steps on  +0.073 (4)   0.000   +0.097  0      
                 before DRC
 f1     29c21da  make signoff from an empty  +0.070 (4)   0.000   +0.100  0           0      47,640 (6)          486,737 um2, 45.30%
                 build folder
-eco1   ECO 1    make eco1 on f1, sign-off   +0.069 (7)   0.000   +0.099  −           0      +103                487,454 um2, 45.32%
-eco2   ECO 2    make eco2 on eco1,          +0.069 (7)   0.000   +0.099  −           0      +67                 488,196 um2, 45.33%
+eco1   c5c117b  make eco1 on f1, sign-off   +0.069 (7)   0.000   +0.099  −           0      +103                487,454 um2, 45.32%
+eco2   c5c117b  make eco2 on eco1,          +0.069 (7)   0.000   +0.099  −           0      +67                 488,196 um2, 45.33%
                 sign-off
+r1     f37e753  make signoff --release      +0.070 (4)   0.000   +0.100  0           0      47,640 (6)          486,737 um2, 45.30%
+                from an empty build, all
+                three revisions
+r2     bc29c08  sign-off commands and own   +0.069 (7)   0.000   +0.099  −           0      as r1               as r1
+                steps on r1's build,
+                release 1.0
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -43,11 +49,14 @@ the standard cells and the nine SRAMs (1,716,413 um2). (6) Logic, flip-flops,
 buffers and clock cells of the closed database, without the 40,083 taps and
 6,277 antenna diodes. (7) Sign-off's worst over every mode and corner. The
 ECO rows give the cells that each revision adds, as sign-off counts them, and
-their commit is the one that records them (record ``eco_revisions.rst``).
+their commit is the one that records them (record ``eco_revisions.rst``); the
+layout scripts are those of that commit. Runs r1 and r2 build and sign off the
+base, ECO 1 and ECO 2; their row gives the base's figures, and the record gives
+each revision's.
 
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2). From run c1 on, timing is at both corners with propagated clocks. From
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.
