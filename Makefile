@@ -181,7 +181,7 @@ $(FLOW_DIR)/3_place_dp.odb: $(STAMPS)/3_place_dp.sha256
 	$(call run_stage,detail_place)
 
 # Clock trees and timing repair at both corners
-$(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place_dp.odb flow/cts.tcl flow/balance_gates.tcl flow/corners.tcl flow/legalize.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
+$(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place_dp.odb flow/cts.tcl flow/balance_gates.tcl flow/port_clocks.tcl flow/corners.tcl flow/legalize.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/4_cts.sha256
 	$(call run_stage,cts)
 
@@ -200,11 +200,26 @@ $(eval $(call stamp,5_3_antenna,$(FLOW_DIR)/5_2_route.odb flow/antenna.tcl flow/
 $(FLOW_DIR)/5_3_antenna.odb: $(STAMPS)/5_3_antenna.sha256
 	$(call run_stage,antenna)
 
+# Check a closed database on its extraction at both corners, and the antenna
+# rule once
+define check_closure
+for corner in slow fast; do \
+	  antennas=0; [ $$corner = slow ] && antennas=1; \
+	  CHECK_DB=$(2) CHECK_SPEF=$(3) CHECK_CORNER=$$corner CHECK_ANTENNAS=$$antennas \
+	    $(OPENROAD) flow/closure_check.tcl > $(LOGS)/$(1)_$$corner.log 2>&1; \
+	  status=$$?; grep '^closure_check:' $(LOGS)/$(1)_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+endef
+
 # Closure on the routed database: extraction at both corners, slew,
-# capacitance and hold repair, incremental routing of the changed nets, in
-# two passes, each followed by a check of the routes of the nets it touched
+# capacitance, setup and hold repair, incremental routing of the changed
+# nets and antenna rounds, in passes that each read the extraction of the
+# one before, each followed by a check of the routes of the nets it touched.
+# The stage check follows the second pass, and a third pass runs only when
+# it fails. The make fails when the third pass misses the margins too.
 CLOSURE := $(FLOW_DIR)/closure
-$(eval $(call stamp,5_4_closure,$(FLOW_DIR)/5_3_antenna.odb flow/closure.tcl flow/detail_route_retry.tcl flow/extract.tcl flow/timing_report.tcl flow/check_routes.py flow/corners.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
+$(eval $(call stamp,5_4_closure,$(FLOW_DIR)/5_3_antenna.odb flow/closure.tcl flow/closure_check.tcl flow/limit_margin.tcl flow/detail_route_retry.tcl flow/extract.tcl flow/timing_report.tcl flow/check_routes.py flow/corners.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
 $(FLOW_DIR)/5_4_closure.odb: $(STAMPS)/5_4_closure.sha256
 	@mkdir -p $(CLOSURE)
 	$(call run_script,closure_extract_0,extract,EXTRACT_DB=$(FLOW_DIR)/5_3_antenna.odb EXTRACT_SPEF=$(CLOSURE)/pass0_CORNER.spef)
@@ -213,10 +228,46 @@ $(FLOW_DIR)/5_4_closure.odb: $(STAMPS)/5_4_closure.sha256
 	$(call run_script,closure_extract_1,extract,EXTRACT_DB=$(CLOSURE)/5_4_closure_1.odb EXTRACT_SPEF=$(CLOSURE)/pass1_CORNER.spef)
 	$(call run_script,closure_2,closure,CLOSURE_IN=$(CLOSURE)/5_4_closure_1.odb CLOSURE_SPEF=$(CLOSURE)/pass1_CORNER.spef CLOSURE_OUT=$(CLOSURE)/5_4_closure_2.odb)
 	$(call check_routes,closure_2_routes,$(CLOSURE)/5_4_closure_2.odb,$(CLOSURE)/5_4_closure_2.odb.nets)
-	$(call run_script,closure_extract_2,extract,EXTRACT_DB=$(CLOSURE)/5_4_closure_2.odb EXTRACT_SPEF=$(CLOSURE)/after_CORNER.spef)
-	$(call run_script,closure_report,timing_report,REPORT_DB=$(CLOSURE)/5_4_closure_2.odb REPORT_SPEF=$(CLOSURE)/after_CORNER.spef)
+	$(call run_script,closure_extract_2,extract,EXTRACT_DB=$(CLOSURE)/5_4_closure_2.odb EXTRACT_SPEF=$(CLOSURE)/pass2_CORNER.spef)
+	@echo "closure_check_2: checking 5_4_closure_2.odb"
+	@if ( $(call check_closure,closure_check_2,$(CLOSURE)/5_4_closure_2.odb,$(CLOSURE)/pass2_CORNER.spef) ); then \
+	  last=2; \
+	else \
+	  echo "closure_3: the second pass missed a margin, running a third"; \
+	  CLOSURE_IN=$(CLOSURE)/5_4_closure_2.odb CLOSURE_SPEF=$(CLOSURE)/pass2_CORNER.spef CLOSURE_OUT=$(CLOSURE)/5_4_closure_3.odb \
+	    $(OPENROAD) flow/closure.tcl > $(LOGS)/closure_3.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/closure_3.log; echo "closure_3: FAILED, see $(LOGS)/closure_3.log"; exit 1; }; \
+	  CHECK_DB=$(CLOSURE)/5_4_closure_3.odb CHECK_NETS=$(CLOSURE)/5_4_closure_3.odb.nets \
+	    openroad -python -no_init -exit flow/check_routes.py > $(LOGS)/closure_3_routes.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/closure_3_routes.log; echo "closure_3_routes: FAILED"; exit 1; }; \
+	  EXTRACT_DB=$(CLOSURE)/5_4_closure_3.odb EXTRACT_SPEF=$(CLOSURE)/pass3_CORNER.spef \
+	    $(OPENROAD) flow/extract.tcl > $(LOGS)/closure_extract_3.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/closure_extract_3.log; echo "closure_extract_3: FAILED"; exit 1; }; \
+	  echo "closure_check_3: checking 5_4_closure_3.odb"; \
+	  ( $(call check_closure,closure_check_3,$(CLOSURE)/5_4_closure_3.odb,$(CLOSURE)/pass3_CORNER.spef) ) \
+	    || { echo "closure: FAILED, three passes left a margin missed"; exit 1; }; \
+	  last=3; \
+	fi; \
+	cp $(CLOSURE)/pass$${last}_slow.spef $(CLOSURE)/after_slow.spef; \
+	cp $(CLOSURE)/pass$${last}_fast.spef $(CLOSURE)/after_fast.spef; \
+	cp $(CLOSURE)/5_4_closure_$${last}.odb $(CLOSURE)/5_4_closure_last.odb
+	$(call run_script,closure_report,timing_report,REPORT_DB=$(CLOSURE)/5_4_closure_last.odb REPORT_SPEF=$(CLOSURE)/after_CORNER.spef)
 	cp $(LOGS)/closure_report.log $(REPORTS)/5_4_closure_timing.rpt
-	cp $(CLOSURE)/5_4_closure_2.odb $@
+	cp $(CLOSURE)/5_4_closure_last.odb $@
+
+# The same check with every limit tightened and the diodes taken off in
+# memory must fail on each of its five figures
+closure-check-self-test: $(FLOW_DIR)/5_4_closure.odb
+	@echo "closure-check-self-test: checking 5_4_closure.odb with tightened limits"
+	@CHECK_DB=$(FLOW_DIR)/5_4_closure.odb CHECK_SPEF=$(CLOSURE)/after_CORNER.spef CHECK_CORNER=slow CHECK_ANTENNAS=1 CHECK_SELF_TEST=1 \
+	  $(OPENROAD) flow/closure_check.tcl > $(LOGS)/closure_check_self_test.log 2>&1; \
+	status=$$?; grep '^closure_check:' $(LOGS)/closure_check_self_test.log; \
+	if [ $$status -ne 0 ] && [ $$(grep -c 'FAIL$$' $(LOGS)/closure_check_self_test.log) -eq 5 ]; then \
+	  echo "closure-check-self-test: passed, the check failed on every figure"; \
+	else \
+	  echo "closure-check-self-test: FAILED, the check let a tightened limit pass"; exit 1; \
+	fi
+.PHONY: closure-check-self-test
 
 # Five worst setup and hold paths of the closed database at each corner
 $(eval $(call stamp,5_4_worst_paths,$(FLOW_DIR)/5_4_closure.odb flow/worst_paths.tcl $(SRAM_FLOW_LIB) $(CONSTRAINTS)))
@@ -227,6 +278,17 @@ $(REPORTS)/5_4_worst_paths.rpt: $(STAMPS)/5_4_worst_paths.sha256
 
 worst-paths: $(REPORTS)/5_4_worst_paths.rpt
 .PHONY: worst-paths
+
+# Clock tree figures of the closed database at each corner
+$(eval $(call stamp,5_4_clock_report,$(FLOW_DIR)/5_4_closure.odb flow/clock_report.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
+$(REPORTS)/5_4_clock_tree.rpt: $(STAMPS)/5_4_clock_report.sha256
+	$(call run_script,clock_report_slow,clock_report,CLOCK_DB=$(FLOW_DIR)/5_4_closure.odb CLOCK_SPEF=$(CLOSURE)/after_slow.spef CLOCK_CORNER=slow)
+	$(call run_script,clock_report_fast,clock_report,CLOCK_DB=$(FLOW_DIR)/5_4_closure.odb CLOCK_SPEF=$(CLOSURE)/after_fast.spef CLOCK_CORNER=fast)
+	sed -n '/^clock_report: .* parasitics from/,$$p' $(LOGS)/clock_report_slow.log $(LOGS)/clock_report_fast.log > $@
+	grep -q 'insertion delay' $@
+
+clock-report: $(REPORTS)/5_4_clock_tree.rpt
+.PHONY: clock-report
 
 # Filler cells and the final database, DEF and netlist
 $(eval $(call stamp,6_final,$(FLOW_DIR)/5_4_closure.odb flow/final.tcl))

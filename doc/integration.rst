@@ -48,18 +48,22 @@ Clocks and resets
 
 ``clk_core`` (75 MHz) and ``pclk`` (50 MHz) are asynchronous to each other.
 Port budgets count from the mean clock arrival at the block's registers
-(*Timing budgets* in the specification): the block takes the share below of
-each clock period for its own side of a port, and your chip has the rest.
+(*Timing budgets* in the specification). The constraints give your chip's side
+of each port as the input or output delay, measured from the clock edge at the
+block's register nearest that mean arrival. The block's side is the rest of
+the period, from the port to its register or from its register to the port.
 
-=====================  =============  ==============================
-Ports                  Block's share  Clock
-=====================  =============  ==============================
-``smp_*`` in           5.3 ns         clk_core, 13.333 ns
-``apb_*`` in and out   8 ns           pclk, 20 ns
-``bin_*`` out          6.0 ns         clk_core
-``sdi_*`` in           6.7 ns         clk_core
-``sdo_*`` out          5.3 ns         clk_core
-=====================  =============  ==============================
+=====================  ==================  ==============  ==================
+Ports                  Chip's side         Block's side    Clock and period
+                       (input or output
+                       delay)
+=====================  ==================  ==============  ==================
+``smp_*`` in           5.3 ns              8.0 ns          clk_core, 13.333 ns
+``apb_*`` in and out   8.0 ns              12.0 ns         pclk, 20 ns
+``bin_*`` out          6.0 ns              7.3 ns          clk_core
+``sdi_*`` in           6.7 ns              6.6 ns          clk_core
+``sdo_*`` out          5.3 ns              8.0 ns          clk_core
+=====================  ==================  ==============  ==================
 
 Your chip must bring the clocks to the block's ports so that the block's
 insertion delay below is counted once. In run f1, on the flow's extraction of

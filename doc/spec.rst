@@ -734,20 +734,41 @@ up to 46 more, so at least 263 tracks stay free for the bus at every cut line;
 after ECO 1 also 263, and after ECO 2, whose repeaters run along the corridor,
 260.
 
-The router does not use them. In run f1 the 129 bus nets cross the middle of
-the corridor on met1: 338 mm of their horizontal wire between the two stages
-lies on met1 and 26 mm on met3, although the global route takes 80% of met1's
-capacity away in the corridor. The antenna stage then adds diodes along those
-met1 runs: 4,371 of the final database's diodes sit on 514 nets of the pipe
-(nets named under ``u_sd_pipe`` and on the sdi and sdo ports). Routing, DRC, LVS and antenna checks pass on the result, and the
-bus's timing is met, so the layer is not a fault of the function, but the
-met3 budget that the floorplan holds is not what carries the bus.
+In release 1.0 the router did not use them. In run f1 the 129 bus nets
+crossed the middle of the corridor on met1 (338 mm of their horizontal wire
+between the two stages, against 26 mm on met3), although the global route took
+80% of met1's capacity away there, and the antenna stage added 4,371 diodes on
+514 of the pipe's nets. From release 1.1 the pass-through leg has no met1 for
+signals. A routing obstruction on met1 covers the middle region between the two
+stages' regions, with openings only over the repeater columns, so that the
+repeaters' pins stay reachable. met2 and met4 stay open for the vertical
+crossings, and the bus runs straight on met3 from stage to stage.
+
+The leg's repeaters stand in columns across the middle region. Their spacing is
+derived from the met3 wire's resistance and capacitance per um and the
+repeater's drive and input capacitance, read from the technology and Liberty
+views at the slow corner: for a wire of r and c per um and a buffer of output
+resistance R and input capacitance C, the delay per um is least at a spacing
+of about sqrt(2 R C / (r c)). Each bit's repeater sits in the row of its own
+met3 track. The corridor check reports the bus's routed length per layer
+between the two stages and fails when less than 90% of the pass-through leg's
+horizontal wire lies on met3. Its self-test moves the bus to met1 in memory
+and must fail.
 
 ECO whitespace
 ^^^^^^^^^^^^^^
 
-A box of about 200 x 200 um around the FFT output registers and another around
-the STATUS register are held at 50% density for the ECO cells.
+Two boxes are held at 50% density for the ECO cells: one beside the FFT output
+registers (ECO 1, 103 cells) and one beside the STATUS flags of the register
+file (ECO 2, 67 cells). Each box lies in free rows, clear of every macro and
+its 10 um halo, of the corridor and its regions, of the channels between
+macros and of the core edge. Its free area at 50% density is at least four
+times the area of its revision's cells, rounded up to whole rows and sites.
+Global placement finds each box by a search outward from the centroid of the
+registers that it serves and takes the first clear position. The floorplan
+check fails on a box that overlaps a macro or its halo. The ECO scripts place
+their cells in the nearest box or next to it, and put repeaters on nets that
+leave the box for more than 300 um.
 
 SRAM read capture
 ^^^^^^^^^^^^^^^^^
@@ -788,6 +809,71 @@ Hold uncertainty of clk_core            0.05       clock constraints
 Difference between the corners          measured   the check runs at the slow and the fast corner
 Required lead                           0.05
 ======================================  =========  ==================================================
+
+Clock tree
+^^^^^^^^^^
+
+clk_core has about 4,200 register sinks, 19 clock gates and 18 SRAM clock
+pins spread over the 3151.68 x 1575.84 um die, with its root buffer beside the
+clock pin on the north edge. A tree of clkbuf_16 repeaters about 300 um apart
+reaches the far corner in about ten levels, at about 0.25 ns a level at the
+slow corner, so the insertion delay should be about 3 ns at the slow corner.
+In release 1.0 it was 4.92 to 5.34 ns at the port registers, because the tree
+builder took the clock gates as macro sinks, built a separate tree to them and
+then delayed the whole register tree to match the gates' subtrees.
+
+From release 1.1 the clock gates do not set the tree's depth. Each gate is
+placed beside its registers, and the free registers are not delayed to match a
+deep gated subtree. The gated subtrees are balanced against the free registers
+by delay buffers at the gate outputs of early gates only. The SRAM clock pins
+stay off the tree and are hung on it afterwards behind their readers
+(*SRAM read capture*). The tree must meet:
+
+===================================  ===========================================
+Figure                               Target
+===================================  ===========================================
+Insertion delay at the port          about 3 ns at the slow corner, or a
+registers                            level-by-level account of any excess
+Spread of clk_core at the port       at most 0.5 ns at each corner
+registers
+SRAM read-capture lead               at least 0.05 ns at each corner
+Hold                                 met at both corners after repair
+===================================  ===========================================
+
+The run records give the tree's levels, buffers, insertion delay and skew at
+both corners, and the clock power.
+
+Closure margins and stage checks
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The layout must reach sign-off on any machine, not only on one machine's exact
+result, since OpenROAD's results at a fixed thread count differ between
+machines. Each repair therefore aims at the sign-off limits less a margin, and
+each stage that repairs a rule checks that rule again after its last change
+and fails the make when the result breaks it:
+
+==========================  ====================  ==========================
+Rule                        Sign-off limit        Flow's target and check
+==========================  ====================  ==========================
+Slew                        1.5 ns                1.35 ns
+Capacitance                 each pin's Liberty    90% of the limit
+                            limit (27.56 fF on
+                            an SRAM dout pin)
+Antenna ratio               the kit's rule        repaired with a 10% ratio
+                                                  margin, no net over the
+                                                  rule in check_antennas
+Setup                       0 ns                  at least 0 ns on the flow's
+                                                  extraction, both corners
+Hold                        0 ns                  at least 0.05 ns on the
+                                                  flow's extraction
+==========================  ====================  ==========================
+
+The antenna stage and each closure pass check these figures on the flow's own
+extraction at both corners after their last change. A change that adds load
+(an antenna diode, a rerouted net, a repair buffer) is followed by the
+capacitance and slew repair and by the check. A net that diodes cannot repair
+gets a layer change or a buffer beside the gate. Each check has a self-test
+that runs it on an input that breaks a rule and must fail.
 
 Power
 ^^^^^

@@ -7,15 +7,12 @@ set_thread_count $::env(THREADS)
 set block [ord::get_db_block]
 source flow/detail_route_retry.tcl
 
-# Add diodes and route their nets again, one round
+# Repair to 85% of the ratio limit, then check the full limit
 set congestion_args {}
 if {[info exists ::env(GRT_ALLOW_CONGESTION)] && $::env(GRT_ALLOW_CONGESTION)} {
   lappend congestion_args -allow_congestion
 }
-if {[repair_antennas -iterations 1 -ratio_margin 0 {*}$congestion_args]} {
-  detailed_route_retry $::env(REPORTS)/5_3_antenna_drc.rpt $::env(FLOW_DIR)/logs/antenna_route.log
-}
-check_antennas -report_file $::env(REPORTS)/5_3_antenna.rpt
+set antenna_nets [repair_antennas_routed 5_3_antenna 15 3 {*}$congestion_args]
 
 # Count nets that connect two or more pins and have no wire
 # design_is_routed also counted the unloaded nets that synthesis left.
@@ -28,6 +25,10 @@ foreach net [$block getNets] {
 puts "antenna: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 if {[llength $unrouted] > 0} {
   error "antenna: unrouted nets remain"
+}
+if {$antenna_nets > 0} {
+  write_db $::env(FLOW_DIR)/5_3_antenna_failed.odb
+  error "antenna: $antenna_nets nets over the antenna rule, see $::env(REPORTS)/5_3_antenna.rpt"
 }
 
 write_db $::env(FLOW_DIR)/5_3_antenna.odb

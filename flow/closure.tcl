@@ -9,13 +9,19 @@
 # setup and hold on those parasitics, legalizes only the new and resized
 # cells, takes the wires off the nets whose pins changed or moved, and routes
 # them again incrementally. The Makefile runs two passes, the second on the
-# extraction of the first one's result, and checks the routes of the nets
-# that each pass touched (CLOSURE_IN, CLOSURE_SPEF with CORNER in place of
-# the corner, CLOSURE_OUT, and CLOSURE_OUT with .nets for that list). The
-# clock trees are left as they are.
+# extraction of the first one's result, checks the routes of the nets that
+# each pass touched (CLOSURE_IN, CLOSURE_SPEF with CORNER in place of the
+# corner, CLOSURE_OUT, and CLOSURE_OUT with .nets for that list), and runs a
+# third pass only when flow/closure_check.tcl finds the second one's result
+# outside its margins. The clock trees are left as they are.
 
 read_db $::env(CLOSURE_IN)
-source flow/corners.tcl
+
+# Read the views with the capacitance limits at 80%
+# Every repair below then leaves a fifth of each limit for the diodes and
+# reroutes that follow it, and the stage check holds the result to 90%.
+source flow/limit_margin.tcl
+read_views_with_cap_scale {slow fast} 0.8
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 source flow/detail_route_retry.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
@@ -27,6 +33,7 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 set hold_margin [expr {[info exists ::env(CLOSURE_HOLD_MARGIN)] ? $::env(CLOSURE_HOLD_MARGIN) : 0.1}]
+set setup_margin [expr {[info exists ::env(CLOSURE_SETUP_MARGIN)] ? $::env(CLOSURE_SETUP_MARGIN) : 0.05}]
 
 # Read the extraction of the routed database at both corners
 # flow/extract.tcl writes it in a session of its own beforehand.
@@ -74,8 +81,8 @@ global_route -start_incremental -allow_congestion
 # next extraction. On the first run of this stage (d2) it split long nets
 # with buf_1 repeaters that, once routed, drove 0.41 pF at 7.5 ns of slew,
 # worse than before. A stronger driver keeps the net and its extracted
-# parasitics. Each driver of a pin over the limit, here tightened to 1.35 ns
-# (90% of the specification's 1.5 ns), takes the next drive strength of its
+# parasitics. Each driver of a pin over the limit, here tightened to 1.275 ns
+# (85% of the specification's 1.5 ns), takes the next drive strength of its
 # own cell, clock buffers becoming plain buffers, for up to four rounds. The
 # rotator's clkbuf_1 nets (1.98 ns at the slow corner on run c2), which lie
 # on no timed path, are among them. Clock nets are left alone.
@@ -100,7 +107,7 @@ proc net_driver {pin_name} {
   }
   return ""
 }
-set_max_transition 1.35 [current_design]
+set_max_transition 1.275 [current_design]
 set upsized 0
 for {set round 1} {$round <= 4} {incr round} {
   set drivers {}
@@ -193,11 +200,12 @@ dict for {net_name terms} $far {
 }
 set left_slew [violators -max_slew]
 set_max_transition 1.5 [current_design]
-puts "closure: $upsized drivers upsized, $repeaters repeaters, [llength $left_slew] pins still over 1.35 ns (the repeaters' nets have no parasitics yet), [llength [violators -max_slew]] over 1.5 ns: [lrange [violators -max_slew] 0 9]"
+puts "closure: $upsized drivers upsized, $repeaters repeaters, [llength $left_slew] pins still over 1.275 ns (the repeaters' nets have no parasitics yet), [llength [violators -max_slew]] over 1.5 ns: [lrange [violators -max_slew] 0 9]"
 
 # SRAM outputs over their capacitance limit get a buffer beside the pin
-# The limit is the SRAM view's 27.56 fF; on run c2 a diode and the wire to
-# its register took three outputs over it, and an SRAM cannot be upsized.
+# The view's limit is 27.56 fF, read here at 80% (22.05 fF). On run c2 a
+# diode and the wire to its register took three outputs over the full limit,
+# and an SRAM cannot be upsized.
 set sram_buffers 0
 foreach pin [violators -max_capacitance] {
   set term [sta::sta_to_db_pin [get_pins $pin]]
@@ -222,7 +230,7 @@ foreach pin [violators -max_capacitance] {
   incr sram_buffers
 }
 puts "closure: $sram_buffers SRAM outputs buffered"
-repair_timing -setup -setup_margin 0.0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -verbose
 repair_timing -hold -hold_margin $hold_margin -verbose
 
 # Legalize the new and resized cells only
@@ -285,30 +293,15 @@ global_route -end_incremental -allow_congestion -congestion_report_file $::env(R
 
 # Route the changed nets
 if {[llength $changed_nets] > 0} {
-  detailed_route_retry $::env(REPORTS)/${tag}_drc.rpt $::env(FLOW_DIR)/logs/${tag}_route.log
+  detailed_route_incremental $::env(REPORTS)/${tag}_drc.rpt $::env(FLOW_DIR)/logs/${tag}_route.log
 }
 
 # Antennas of the rerouted nets
-# On run c2 one round here took the nets over the rule from 91 to 18; the
-# rounds go on while a round still adds diodes, two at most (each costs a
-# detailed route of 10 to 15 minutes).
-proc diode_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { incr count }
-  }
-  return $count
-}
-for {set round 1} {$round <= 2} {incr round} {
-  set diodes [diode_count]
-  repair_antennas -iterations 1 -ratio_margin 0 -allow_congestion
-  set added [expr {[diode_count] - $diodes}]
-  puts "closure: antenna round $round added $added diodes"
-  if {$added == 0} break
-  detailed_route_retry $::env(REPORTS)/${tag}_antenna_drc.rpt $::env(FLOW_DIR)/logs/${tag}_antenna_route.log
-  puts "closure: antenna round $round routed"
-}
-check_antennas -report_file $::env(REPORTS)/${tag}_antenna.rpt
+# On run c2 one round here took the nets over the rule from 91 to 18. The
+# diodes add load after the repairs above, so the stage check reads the
+# extraction of this pass's result.
+set antenna_nets [repair_antennas_routed ${tag}_antenna 15 2 -allow_congestion]
+puts "closure: $antenna_nets nets over the antenna rule"
 
 # Write the nets for the route check
 # Antenna repair adds diodes to nets beyond those rerouted above.

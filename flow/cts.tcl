@@ -8,6 +8,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
 source flow/legalize.tcl
 source flow/balance_gates.tcl
+source flow/port_clocks.tcl
 set block [ord::get_db_block]
 
 # Take the SRAM clock pins off the tree
@@ -48,10 +49,112 @@ foreach clock {clk_core pclk} {
   $buffer setPlacementStatus PLACED
 }
 
-# Build the trees
-clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
-  -root_buf sky130_fd_sc_hd__clkbuf_16 \
+# Place each clock gate among its registers
+# The tree builder takes clock gates for macros, gives them a tree of their
+# own and then delays the whole register tree to match the deepest gated
+# branch (run r1: free registers at 5.5 ns, 15 buffers deep, at the slow
+# corner). Each gate moves to the centre of its registers and leaves the
+# tree, which is then built for the free registers alone. The gates are hung
+# back on it at a depth that matches their own branches further down.
+set clock_gates {}
+foreach term [[$block findNet clk_core_root] getITerms] {
+  set gate [$term getInst]
+  if {![string match *dlclkp* [[$gate getMaster] getName]]} continue
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isOutputSignal]} continue
+    lassign [[$sink getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  # The soft-decision pipe's gates stay in their columns, placed FIRM
+  if {$count > 0 && [$gate getPlacementStatus] eq "PLACED"} {
+    $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  }
+  $term disconnect
+  lappend clock_gates $term
+}
+puts "cts: [llength $clock_gates] clock gates set aside and placed among their registers"
+legalize
+
+# Build the register trees and the gated trees apart
+# The tree builder takes the gated nets as roots of their own here, because
+# their gates are off the tree. A second call after the gates are back fails
+# in its characterization (CTS-0065).
+set clock_nets [list [$block findNet clk_core_root] [$block findNet pclk_root]]
+foreach term $clock_gates {
+  lappend clock_nets [[[$term getInst] findITerm GCLK] getNet]
+}
+clock_tree_synthesis -clk_nets [join [lmap net $clock_nets { $net getName }] " "] \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none -dont_use_dummy_load \
+  -sink_clustering_size 30 -sink_clustering_max_diameter 100 -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+
+# Put the root buffers back at their pins
+# Given its nets by name, the tree builder moves their drivers to the
+# centre of the sinks, which would leave the port's buf_2 (the SDC's
+# driving cell) to drive the long wire to it.
+foreach clock {clk_core pclk} {
+  set pin [[lindex [[$block findBTerm $clock] getBPins] 0] getBBox]
+  [$block findInst ${clock}_root_buffer] setLocation [$pin xMin] [expr {$core_top - 10000}]
+}
+
+# Only buffers fed from clk_core through buffers alone qualify: a branch
+# behind a clock gate would stop the SRAM clock with the gate.
+proc ungated_core_clock {inst} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach bterm [$net getBTerms] {
+      return [expr {[$bterm getName] eq "clk_core"}]
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} { return 0 }
+    set inst $driver
+  }
+  return 0
+}
+
+proc core_tree_buffers {block} {
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {[string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]] && [ungated_core_clock $inst]} {
+      lappend buffers $inst
+    }
+  }
+  return $buffers
+}
+
+proc distance {inst x y} {
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($ix - $x) + abs($iy - $y)}]
+}
+
+# Hang each gate on the nearest leaf for now
+set tree_buffers [core_tree_buffers $block]
+foreach term $clock_gates {
+  lassign [[$term getInst] getLocation] x y
+  set nearest ""
+  set best 1e30
+  foreach buffer $tree_buffers {
+    set output [[$buffer findITerm X] getNet]
+    if {$output eq "NULL"} continue
+    set leaf 0
+    foreach sink [$output getITerms] {
+      if {[[$sink getMTerm] getName] eq "CLK"} { set leaf 1; break }
+    }
+    if {!$leaf} continue
+    set d [distance $buffer $x $y]
+    if {$d < $best} { set best $d; set nearest $buffer }
+  }
+  $term connect [[$nearest findITerm X] getNet]
+}
 
 # Split the long leaves
 # Registers and clock gates on long tree nets reached 0.2 to 0.26 ns of clock
@@ -121,9 +224,69 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 legalize
 
+# Hang each gate at the depth that matches its branch
+# The gate's clock pin should arrive when the free registers' mean less the
+# branch's own delay, from the gate to its registers, is reached. It goes on
+# the tree buffer that comes nearest that time, early rather than late,
+# since early gates get delay buffers below. A buffer within 300 um drives
+# the pin directly. A farther one, up to 2.5 mm, gets a feed buffer beside
+# it that drives the long wire, so that the trunk carries one more pin and
+# none of the wire, which would slow every register below that trunk. The
+# wire is taken at 0.2 ns a millimetre and the feed buffer at 0.4 ns.
+estimate_parasitics -placement
+set means [clock_source_means]
+set target [lindex [dict get $means "port clk_core"] 0]
+set tree_buffers [core_tree_buffers $block]
+set arrivals {}
+foreach buffer $tree_buffers {
+  dict set arrivals $buffer [get_property [get_pins [$buffer getName]/X] arrival_max_rise]
+}
+set feed_count 0
+foreach term $clock_gates {
+  set gate [$term getInst]
+  if {![dict exists $means [$gate getName]]} continue
+  set branch [expr {[lindex [dict get $means [$gate getName]] 0] - [get_property [get_pins [$gate getName]/CLK] arrival_max_rise]}]
+  lassign [$gate getLocation] x y
+  set choice ""
+  set best 1e30
+  foreach buffer $tree_buffers {
+    set reach [distance $buffer $x $y]
+    if {$reach > 2500000} continue
+    set feed [expr {$reach > 300000 ? 0.4 : 0.0}]
+    set miss [expr {[dict get $arrivals $buffer] + $feed + 0.2e-6 * $reach + $branch - $target}]
+    set cost [expr {$miss > 0 ? 3 * $miss : -$miss}]
+    if {$cost < $best} { set best $cost; set choice $buffer; set choice_miss $miss }
+  }
+  if {$choice eq ""} continue
+  set source [[$choice findITerm X] getNet]
+  set reach [distance $choice $x $y]
+  if {$reach > 300000} {
+    set feed [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clock_gate_feed_$feed_count]
+    set net [odb::dbNet_create $block clock_gate_feed_$feed_count]
+    $net setSigType CLOCK
+    [$feed findITerm A] connect $source
+    [$feed findITerm X] connect $net
+    $feed setLocation {*}[$choice getLocation]
+    $feed setPlacementStatus PLACED
+    set source $net
+    incr feed_count
+  }
+  $term disconnect
+  $term connect $source
+  puts [format "cts: %-52s branch %.3f ns, on %s at %.3f ns, %.0f um away, expected %+.3f ns from the free mean %.3f ns" \
+    [$gate getName] $branch [$choice getName] [dict get $arrivals $choice] [expr {$reach / 1000.0}] $choice_miss $target]
+}
+puts "cts: $feed_count feed buffers for clock gates"
+legalize
+
 # Delay the early gated subtrees to the free registers' mean
 # (flow/balance_gates.tcl gives the reason and the method)
 balance_clock_gates $block clk_core
+legalize
+
+# Align the port registers with their clocks' register means
+align_port_clocks $block clk_core 0.25
+align_port_clocks $block pclk 0.25
 legalize
 
 # Hang each SRAM clock pin on the register tree
@@ -137,25 +300,6 @@ proc pin_centre {term} {
   set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
-# Only buffers fed from clk_core through buffers alone qualify: a branch
-# behind a clock gate would stop the SRAM clock with the gate.
-proc ungated_core_clock {inst} {
-  for {set depth 0} {$depth < 30} {incr depth} {
-    set net [[$inst findITerm A] getNet]
-    if {$net eq "NULL"} { return 0 }
-    foreach bterm [$net getBTerms] {
-      return [expr {[$bterm getName] eq "clk_core"}]
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal]} { set driver [$term getInst] }
-    }
-    if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} { return 0 }
-    set inst $driver
-  }
-  return 0
-}
-
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} continue
@@ -194,6 +338,26 @@ proc capture_leaves {sram port} {
     }
   }
   return [lsort -unique $leaves]
+}
+
+# A point just outside the macro edge nearest a pin
+# The SRAM clock buffer stands there, so that the long wire from its leaf
+# ends on the buffer's input and not on the SRAM pin. In a test on run r1's
+# route, two SRAM clk0 nets with the buffer at the leaf broke the met4
+# antenna rule beyond what diodes repair (ratios 11,468 and 14,278 against
+# 9,610 on the pin's modelled 0.06 um2 of gate).
+proc beside_macro_pin {macro term} {
+  lassign [pin_centre $term] x y
+  set edge [$macro getBBox]
+  set clearance 14000
+  set distances [list [expr {$x - [$edge xMin]}] [expr {[$edge xMax] - $x}] [expr {$y - [$edge yMin]}] [expr {[$edge yMax] - $y}]]
+  switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+    0 { set x [expr {[$edge xMin] - $clearance}] }
+    1 { set x [expr {[$edge xMax] + $clearance}] }
+    2 { set y [expr {[$edge yMin] - $clearance}] }
+    3 { set y [expr {[$edge yMax] + $clearance}] }
+  }
+  return [list $x $y]
 }
 
 set index 0
@@ -237,7 +401,7 @@ foreach term $sram_clock_pins {
   [$buffer findITerm A] connect $parent
   [$buffer findITerm X] connect $net
   $term connect $net
-  $buffer setLocation {*}[$nearest getLocation]
+  $buffer setLocation {*}[beside_macro_pin [$term getInst] $term]
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s/%s from %s (%s, %s, %.0f um from the pin)" $sram [[$term getMTerm] getName] \
     [$nearest getName] [[$nearest getMaster] getName] $choice [expr {$best / 1000.0}]]
@@ -252,7 +416,7 @@ foreach term $sram_clock_pins {
 # clock at the root, so the derates took 0.47 ns of a 0.3 ns lead at the slow
 # corner of run d3. The same lead is estimated here at the slow corner, from
 # the late arrivals and the derates' ratio, and a port under 0.15 ns gets
-# clock buffers in front of its SRAM clock buffer, one at a time, up to four.
+# clock buffers in front of its SRAM clock buffer, one at a time, up to eight.
 set sram_clock_lead 0.15
 set derate_ratio [expr {0.95 / 1.05}]
 proc clock_chain {term} {
@@ -320,10 +484,10 @@ foreach term $sram_clock_pins {
     puts "cts: $sram/$pin has no capture register"
     continue
   }
-  for {set added 0} {$added <= 4} {incr added} {
+  for {set added 0} {$added <= 8} {incr added} {
     set lead [estimated_lead $term $readers]
     puts [format "cts: %s/%s leads its %d readers by %.3f ns with %d added buffers" $sram $pin [llength $readers] $lead $added]
-    if {$lead >= $sram_clock_lead || $added == 4} break
+    if {$lead >= $sram_clock_lead || $added == 8} break
     set sram_buffer ""
     foreach other [[$term getNet] getITerms] {
       if {[$other isOutputSignal]} { set sram_buffer [$other getInst] }

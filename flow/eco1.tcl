@@ -464,11 +464,14 @@ check_placement -verbose
 # The distance of a new cell is taken to the farthest start cell that it
 # connects to.
 set outside 0
+set worst_gap 0
 set farthest 0.0
 set mean 0.0
 foreach inst $new_cells {
   lassign [centre $inst] x y
-  if {[box_distance $eco_box $x $y] > 0} { incr outside }
+  set gap [box_distance $eco_box $x $y]
+  if {$gap > 0} { incr outside }
+  set worst_gap [expr {max($worst_gap, $gap)}]
   set reach 0
   foreach other $linked($inst) {
     if {$other in $new_cells} continue
@@ -478,8 +481,8 @@ foreach inst $new_cells {
   set farthest [expr {max($farthest, $reach / double($dbu))}]
   set mean [expr {$mean + $reach / double($dbu) / [llength $new_cells]}]
 }
-puts [format "eco1: %d new cells placed, %d outside the box, farthest start cell %.1f um away, %.1f um on average" \
-  [llength $new_cells] $outside $farthest $mean]
+puts [format "eco1: %d new cells placed, %d outside the box (at most %.1f um), farthest start cell %.1f um away, %.1f um on average" \
+  [llength $new_cells] $outside [expr {$worst_gap / double($dbu)}] $farthest $mean]
 
 # Measure the box against every start cell that the new cells connect to
 set served {}

@@ -452,6 +452,27 @@ proc netlist_word {net} {
 # with the old net as the reused subterm: a match adds one gate and
 # removes nothing, and the equivalence check of the sign-off proves the
 # result. A net that no such form fits gets its whole new cone.
+# The gate goes on the last buffered copy of the net, by its real loads.
+# Placement buffered the read data of bits 11:8 from the coefficient read
+# logic by the south edge up to the bridge, and a gate on the first copy
+# sat 750 to 840 um from the status box, with repeaters on the new bits.
+proc last_copy {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set loads {}
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal] && [[[$term getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $term
+      }
+    }
+    if {[llength $loads] != 1} break
+    set load [lindex $loads 0]
+    if {![regexp {__(clk)?buf_[0-9]+$} [[[$load getInst] getMaster] getName]]} break
+    set output [[$load getInst] findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} break
+    set net [$output getNet]
+  }
+  return $net
+}
 set new_outputs {}
 foreach index $new_flops {
   foreach {pin name} [lindex [lindex $cells $index] 1] {
@@ -459,7 +480,6 @@ foreach index $new_flops {
   }
 }
 expr {srand(1)}
-set beside {}
 set gates {or sky130_fd_sc_hd__or2_1 and sky130_fd_sc_hd__and2_1 and_not sky130_fd_sc_hd__and2b_1}
 foreach net [dict keys $replaced] {
   set db_net [database_net $net]
@@ -492,8 +512,9 @@ foreach net [dict keys $replaced] {
     continue
   }
   lassign [lindex $forms 0] kind output
+  set copy [last_copy $db_net]
   set base [odb::dbNet_create $block [database_name $net "eco2_net_[incr cell_count]"]]
-  set driver [driver_of $db_net]
+  set driver [driver_of $copy]
   $driver disconnect
   $driver connect $base
   set gate [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $gates $kind]] [database_name $net "eco2_cell_[incr cell_count]"]]
@@ -505,14 +526,9 @@ foreach net [dict keys $replaced] {
     [$gate findITerm A] connect $base
     [$gate findITerm B] connect [dict get $built $output]
   }
-  [$gate findITerm X] connect $db_net
-  set sites [list [$driver getInst]]
-  foreach term [$db_net getITerms] {
-    if {[$term isInputSignal] && [$term getInst] ne $gate} { lappend sites [$term getInst] }
-  }
-  dict set beside $gate $sites
+  [$gate findITerm X] connect $copy
   dict set built $net $db_net
-  puts "eco2: [$db_net getName] rectified as its old cone $kind [lindex $output 0]"
+  puts "eco2: [$db_net getName] rectified as its old cone $kind [lindex $output 0], on [$copy getName]"
 }
 
 # Drive the new flops' inputs and the changed database nets
@@ -598,13 +614,10 @@ proc box_distance {box x y} {
 # rounds, leaving out clock, reset and other nets of more than 20 pins. It
 # is then held inside the box nearest to its module's start cells, so that
 # the flags and their logic sit by the status register and the element
-# flag by the FFT outputs. A gate that extends an old cone goes beside that
-# cone's output cell or one of its loads, whichever is nearest to the new
-# flop that it takes in. The read data of bits 11:8 is driven from the
-# coefficient read logic by the south edge, 1.4 mm from the flags, so those
-# gates go by its first load in the band instead. The hold keeps 25 um from
-# the box edge, since cells held at one edge point spread about 70 um when
-# legalized on the d3 base, and half of them left the box.
+# flag by the FFT outputs. The hold keeps a quarter of the box's smaller
+# side, at most 25 um, from its edge, since cells held at one edge point
+# spread about 70 um when legalized on the d3 base, and half of them left
+# the box.
 proc neighbours {inst} {
   set points {}
   foreach term [$inst getITerms] {
@@ -616,8 +629,6 @@ proc neighbours {inst} {
   }
   return $points
 }
-set all_x 0
-set all_y 0
 foreach inst $new_cells {
   set linked($inst) [neighbours $inst]
 }
@@ -673,22 +684,6 @@ foreach inst [$block getInsts] {
   dict set module_sum $module [list [expr {$sx + $x}] [expr {$sy + $y}] [incr n]]
 }
 foreach inst $new_cells {
-  if {[dict exists $beside $inst]} {
-    set pin [expr {[$inst findITerm A_N] ne "NULL" ? "A_N" : "B"}]
-    lassign [centre [[driver_of [[$inst findITerm $pin] getNet]] getInst]] x y
-    set site ""
-    foreach other [dict get $beside $inst] {
-      lassign [centre $other] ox oy
-      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
-      if {$site eq "" || $distance < $site_distance} {
-        set site $other
-        set site_distance $distance
-      }
-    }
-    $inst setLocation {*}[$site getLocation]
-    $inst setPlacementStatus PLACED
-    continue
-  }
   lassign $position($inst) x y
   set module [file dirname [$inst getName]]
   if {$module ne "." && [dict exists $module_sum $module]} {
@@ -697,7 +692,7 @@ foreach inst $new_cells {
   } else {
     lassign [nearest_box $x $y] x0 y0 x1 y1
   }
-  set inset [expr {25 * $dbu}]
+  set inset [expr {min(25 * $dbu, min($x1 - $x0, $y1 - $y0) / 4)}]
   set master [$inst getMaster]
   set x [expr {min(max($x, $x0 + $inset), $x1 - $inset - [$master getWidth])}]
   set y [expr {min(max($y, $y0 + $inset), $y1 - $inset - [$master getHeight])}]
@@ -1000,9 +995,15 @@ check_placement -verbose
 set outside 0
 set farthest 0.0
 set mean 0.0
+set stray [dict create repeaters {} cells {}]
 foreach inst $new_cells {
   lassign [centre $inst] x y
-  if {[box_distance [nearest_box $x $y] $x $y] > 0} { incr outside }
+  set gap [box_distance [nearest_box $x $y] $x $y]
+  if {$gap > 0} {
+    incr outside
+    dict lappend stray [expr {[string match eco2_repeater_* [$inst getName]] ? "repeaters" : "cells"}] \
+      [list [$inst getName] [expr {$gap / double($dbu)}]]
+  }
   set reach 0
   foreach other $linked($inst) {
     if {$other in $new_cells} continue
@@ -1014,6 +1015,17 @@ foreach inst $new_cells {
 }
 puts [format "eco2: %d new cells placed, %d outside the boxes, farthest start cell %.1f um away, %.1f um on average" \
   [llength $new_cells] $outside $farthest $mean]
+dict for {kind list} $stray {
+  set gaps [lmap item $list {lindex $item 1}]
+  set worst [tcl::mathfunc::max 0 {*}$gaps]
+  puts [format "eco2: %d %s outside the boxes, at most %.1f um from the nearest box" [llength $list] \
+    [expr {$kind eq "repeaters" ? "repeaters" : "other new cells"}] $worst]
+  if {$kind eq "cells"} {
+    foreach item $list {
+      puts [format "eco2:   %s %.1f um outside" {*}$item]
+    }
+  }
+}
 
 # Measure each box against the start cells that its new cells connect to
 foreach box $eco_boxes {

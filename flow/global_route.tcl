@@ -34,14 +34,22 @@ set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
 
-# Keep the corridor's long runs off met1
-# The soft-decision bus nets that ran along the corridor on met1 broke the
-# antenna rule (run d3). Most of the corridor's met1 is taken away, so its
-# straight runs go up to met3.
-set corridor [lindex [[$block findRegion soft_decision_middle] getBoundaries] 0]
-set dbu [[$block getTech] getDbUnitsPerMicron]
-set_global_routing_region_adjustment [lmap value [list [$corridor xMin] [$corridor yMin] [$corridor xMax] [$corridor yMax]] { expr {$value / double($dbu)} }] \
-  -layer met1 -adjustment 0.8
+# Check that the corridor's long leg has no met1
+# Detailed placement puts met1 obstructions over it, open only at the
+# repeater columns. The 0.8 met1 adjustment that stood here instead left 20%
+# of met1, which took most of the bus (runs f1 and r1), and the detailed
+# router ignores adjustments.
+set met1 [[$block getTech] findLayer met1]
+set leg_obstructions 0
+foreach obstruction [$block getObstructions] {
+  if {[[$obstruction getBBox] getTechLayer] eq $met1} {
+    incr leg_obstructions
+  }
+}
+if {$leg_obstructions == 0} {
+  error "global_route: no met1 obstruction over the corridor's long leg"
+}
+puts "global_route: $leg_obstructions met1 obstructions over the corridor's long leg"
 
 # Route and keep the congestion of every layer
 # The router's own pin access is left for detailed routing: with it loaded
@@ -81,7 +89,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS)/5_grt_cong
 # that detailed routing takes them in its one run; the diodes follow in the
 # antenna stage after it.
 check_antennas -report_file $::env(REPORTS)/5_grt_antenna_before.rpt
-repair_antennas -jumper_only -iterations 1 -ratio_margin 10 {*}[lrange $congestion_args 0 0]
+repair_antennas -jumper_only -iterations 1 -ratio_margin 15 {*}[lrange $congestion_args 0 0]
 check_antennas -report_file $::env(REPORTS)/5_grt_antenna.rpt
 
 estimate_parasitics -global_routing

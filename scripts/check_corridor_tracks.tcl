@@ -1,8 +1,9 @@
 # Track count of the soft-decision corridor
 #
 # The specification (Floorplan, Soft-decision corridor) keeps at least 129
-# met3 tracks free for the bus at every vertical cut line through the band.
-# This check counts them on a placed or routed database:
+# met3 tracks free for the bus at every vertical cut line through the band,
+# and has the bus run on met3 from stage to stage. This check counts the
+# tracks on a placed or routed database:
 #
 # - the band is the corridor's height, and the cut lines run through its
 #   middle part, from the east edge of the first register stage's region to
@@ -14,15 +15,18 @@
 # - a bus net is one that the trace from an sdi port reaches through
 #   buffers and the pipe's flip-flops (u_sd_pipe, D to Q)
 #
-# It passes when every cut line keeps 129 tracks or more. On a routed
-# database it also prints how many bus nets cross the worst cut line, on
-# each layer; that count is not judged. The self-test (CHECK_SELF_TEST=1)
+# It passes when every cut line keeps 129 tracks or more and, on a routed
+# database, when at least 90% of the bus's horizontal wire between the
+# first and the last cut line lies on met3. A placed database has no wire
+# to judge, so only its tracks are judged. The self-test (CHECK_SELF_TEST=1)
 # adds to the database in memory a supply shape on met3 at the worst cut
-# line, over one free track more than the margin, and must then fail. Wires
-# are counted at the layer's own width; a net with a wider non-default rule
-# is counted as if it had the default.
+# line, over one free track more than the margin, and then takes the bus's
+# met3 wire as met1; each must fail. Wires are counted at the layer's own
+# width; a net with a wider non-default rule is counted as if it had the
+# default.
 
 set bus_nets_needed 129
+set met3_share_needed 0.9
 
 proc fail {message} {
   puts "check_corridor_tracks: FAIL, $message"
@@ -308,8 +312,8 @@ proc bus_across {x} {
 }
 
 # Length of the bus nets' horizontal wires in the band, between the first
-# and the last cut line, on each layer
-proc bus_length {} {
+# and the last cut line, in um on each layer
+proc bus_lengths {} {
   global bus_runs cut_x0 cut_x1 dbu
   set lengths {}
   foreach layer [lsort [array names bus_runs]] {
@@ -322,9 +326,26 @@ proc bus_length {} {
         incr total [expr {$x1 - $x0}]
       }
     }
-    lappend lengths [format "%.0f um on %s" [expr {double($total) / $dbu}] $layer]
+    dict set lengths $layer [expr {double($total) / $dbu}]
   }
-  return [join $lengths {, }]
+  return $lengths
+}
+
+# Report the bus's wire per layer and return its share on met3
+proc judge_layers {label} {
+  global met3_share_needed
+  set lengths [bus_lengths]
+  set total 0.0
+  set parts {}
+  dict for {layer length} $lengths {
+    set total [expr {$total + $length}]
+    lappend parts [format "%.0f um on %s" $length $layer]
+  }
+  set met3_length [expr {[dict exists $lengths met3] ? [dict get $lengths met3] : 0.0}]
+  set share [expr {$total > 0 ? $met3_length / $total : 0.0}]
+  puts "check_corridor_tracks: $label: horizontal bus wire between the cut lines: [join $parts {, }]"
+  puts [format "check_corridor_tracks: %s: %.1f%% of it on met3, %.0f%% needed" $label [expr {100 * $share}] [expr {100 * $met3_share_needed}]]
+  return $share
 }
 
 proc um {value} {
@@ -340,7 +361,6 @@ proc judge_tracks {label} {
   puts "check_corridor_tracks: $label: $track_count met3 tracks in the band; supply shapes take at most $supply_most (x [um $supply_x] um); with other nets' wires at most $most (x [um $where] um)"
   if {$routed_nets > 0} {
     puts "check_corridor_tracks: $label: [bus_across $where] cross the worst cut line"
-    puts "check_corridor_tracks: $label: horizontal bus wire between the cut lines: [bus_length]"
   }
   puts "check_corridor_tracks: $label: at least $free tracks free for the bus at every cut line, $bus_nets_needed needed"
   return [list $free $where]
@@ -354,6 +374,13 @@ if {$routed_nets == 0} {
 }
 lassign [judge_tracks database] free where
 set passed [expr {$free >= $bus_nets_needed}]
+set layers_passed 1
+if {$routed_nets > 0} {
+  set share [judge_layers database]
+  set layers_passed [expr {$share >= $met3_share_needed}]
+} else {
+  puts "check_corridor_tracks: the bus's layers are not judged on a database without routes"
+}
 
 if {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST)} {
   # Take one free track more than the margin at the worst cut line, from
@@ -386,16 +413,35 @@ if {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST)} {
   odb::dbSBox_create $swire $met3 [expr {$where - 1000}] $band_y0 [expr {$where + 1000}] $top STRIPE
   collect_supply
   lassign [judge_tracks self-test] bad_free bad_where
-  if {$passed && $bad_free < $bus_nets_needed} {
-    puts "check_corridor_tracks: SELF-TEST PASS, the database passed and the shape left $bad_free tracks"
+  set tracks_caught [expr {$bad_free < $bus_nets_needed}]
+
+  # Put the bus's met3 wire on met1
+  set layers_caught 1
+  if {$routed_nets > 0} {
+    puts "check_corridor_tracks: self-test takes the bus's met3 wire as met1"
+    if {[info exists bus_runs(met3)]} {
+      lappend bus_runs(met1) {*}$bus_runs(met3)
+      unset bus_runs(met3)
+    }
+    set layers_caught [expr {[judge_layers self-test] < $met3_share_needed}]
+  } else {
+    puts "check_corridor_tracks: self-test leaves the bus's layers alone on a database without routes"
+  }
+
+  if {$passed && $layers_passed && $tracks_caught && $layers_caught} {
+    puts "check_corridor_tracks: SELF-TEST PASS, the database passed and both faults failed"
     exit 0
   }
-  puts "check_corridor_tracks: SELF-TEST FAIL, database [expr {$passed ? "passed" : "failed"}], $bad_free tracks with the shape"
+  puts "check_corridor_tracks: SELF-TEST FAIL, database tracks [expr {$passed ? "passed" : "failed"}], layers [expr {$layers_passed ? "passed" : "failed"}], the shape left $bad_free tracks, the bus on met1 [expr {$layers_caught ? "failed" : "passed"}]"
   exit 1
 }
 
 if {!$passed} {
   puts "check_corridor_tracks: FAIL, $free tracks free at x [um $where] um, $bus_nets_needed needed"
+  exit 1
+}
+if {!$layers_passed} {
+  puts [format "check_corridor_tracks: FAIL, %.1f%% of the bus's horizontal wire between the cut lines on met3, %.0f%% needed" [expr {100 * $share}] [expr {100 * $met3_share_needed}]]
   exit 1
 }
 puts "check_corridor_tracks: PASS"

@@ -1,14 +1,16 @@
 # Floorplan and scan check
 
 set failures 0
+set failed {}
 
 proc judge {name passed detail} {
-  global failures
+  global failures failed
   if {$passed} {
     puts "check: $name ok ($detail)"
   } else {
     puts "check: $name FAILED ($detail)"
     incr failures
+    lappend failed $name
   }
 }
 
@@ -311,29 +313,88 @@ proc check_keepouts {block} {
     }
   }
   judge channel_blockages [expr {$channels == 5}] "$channels soft blockages over the 60 um channels"
+  judge eco_boxes [expr {[llength $boxes] == 2}] "[llength $boxes] boxes at 50% density"
+
+  # Find the registers that each box serves
   set fft {}
   set status {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[string match u_regfile/rate_error_flags* $name]} {
+    if {[string match u_regfile/rate_error_flags* $name] || [string match u_regfile/reg_rdata* $name]} {
       lappend status $inst
     } elseif {[regexp {^u_fft/out_[iq]\\\[} $name]} {
       lappend fft $inst
     }
   }
-  judge eco_boxes [expr {[llength $boxes] == 2}] "[llength $boxes] boxes at 50% density"
+
+  # Hold each box beside its registers
+  # The box nearest the registers' centroid serves them, and that centroid
+  # lies within 100 um of it.
   foreach {label insts} [list fft_output $fft status $status] {
-    set held 0
-    foreach box $boxes {
-      set all 1
-      foreach inst $insts {
-        if {![inside [centre [$inst getBBox]] $box]} { set all 0 }
-      }
-      set size [expr {[$box getDX] >= 180000 && [$box getDX] <= 220000 && [$box getDY] >= 180000 && [$box getDY] <= 220000}]
-      if {$all && $size && [llength $insts] > 0} { set held 1 }
+    if {[llength $insts] == 0 || [llength $boxes] == 0} {
+      judge eco_box_$label 0 "[llength $insts] registers, [llength $boxes] boxes"
+      continue
     }
-    judge eco_box_$label $held "[llength $insts] registers inside one box of about 200 x 200 um"
+    set x 0
+    set y 0
+    foreach inst $insts {
+      lassign [centre [$inst getBBox]] cx cy
+      incr x $cx
+      incr y $cy
+    }
+    set x [expr {$x / [llength $insts]}]
+    set y [expr {$y / [llength $insts]}]
+    set best ""
+    foreach box $boxes {
+      set distance [expr {max([$box xMin] - $x, 0, $x - [$box xMax]) + max([$box yMin] - $y, 0, $y - [$box yMax])}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $box
+        set best_distance $distance
+      }
+    }
+    judge eco_box_$label [expr {$best_distance <= 100000}] [format "%d registers, centroid %.1f um from the box at %s, %.1f x %.1f um" \
+      [llength $insts] [microns $best_distance] [lmap value [list [$best xMin] [$best yMin] [$best xMax] [$best yMax]] {microns $value}] \
+      [microns [$best getDX]] [microns [$best getDY]]]
+    check_box_clear $block $label $best
   }
+}
+
+# Keep a box clear of the SRAMs and their halos, the corridor, its regions,
+# the SRAM channels and the core edge
+# The tap stage cuts the rows 10 um around each SRAM, and that is the halo.
+proc check_box_clear {block label box} {
+  set halo 10000
+  set hits {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set macro [$inst getBBox]
+    set dx [expr {min([$box xMax], [$macro xMax] + $halo) - max([$box xMin], [$macro xMin] - $halo)}]
+    set dy [expr {min([$box yMax], [$macro yMax] + $halo) - max([$box yMin], [$macro yMin] - $halo)}]
+    if {$dx > 0 && $dy > 0} {
+      lappend hits [format "%s and its halo %.0f um2" [lindex [split [$inst getName] /] 0] [expr {$dx / 1000.0 * $dy / 1000.0}]]
+    }
+  }
+  set shapes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] != 50} {
+      lappend shapes "blockage" [$blockage getBBox]
+    }
+  }
+  foreach region [$block getRegions] {
+    foreach shape [$region getBoundaries] {
+      lappend shapes "region [$region getName]" $shape
+    }
+  }
+  foreach {kind shape} $shapes {
+    if {[$box xMin] < [$shape xMax] && [$box xMax] > [$shape xMin] && [$box yMin] < [$shape yMax] && [$box yMax] > [$shape yMin]} {
+      lappend hits [format "%s at %.1f %.1f" $kind [microns [$shape xMin]] [microns [$shape yMin]]]
+    }
+  }
+  set core [$block getCoreArea]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend hits "core edge"
+  }
+  judge eco_box_clear_$label [expr {[llength $hits] == 0}] "overlaps: [expr {[llength $hits] ? [join $hits {, }] : {none}}]"
 }
 
 # Scan: every flop is a scan flop
@@ -506,6 +567,45 @@ if {[info exists ::env(CHECK_SELF_TEST)] && $::env(CHECK_SELF_TEST)} {
   check_chains $block
   puts "check: self-test [expr {$failures > 0 ? "caught" : "missed"}] the cut chain with $failures failures"
   set caught [expr {$caught && $failures > 0}]
+
+  # Grow the FFT-output box 100 um north and move the status box onto
+  # u_hist2, in memory
+  set boxes {}
+  foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] == 50} {
+      set box [$blockage getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      odb::dbBlockage_destroy $blockage
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[string match u_hist2/* [$inst getName]] && [[$inst getMaster] isBlock]} {
+      set hist2 [$inst getBBox]
+    }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x0 > [$hist2 xMax]} {
+      set y1 [expr {$y1 + 100000}]
+      puts "check: self-test grew the box at [microns $x0] [microns $y0] north to [microns $y1] um"
+    } else {
+      set width [expr {$x1 - $x0}]
+      set height [expr {$y1 - $y0}]
+      set x0 [expr {([$hist2 xMin] + [$hist2 xMax] - $width) / 2}]
+      set y0 [expr {[$hist2 yMax] - $height / 2}]
+      set x1 [expr {$x0 + $width}]
+      set y1 [expr {$y0 + $height}]
+      puts "check: self-test moved the box at [microns [lindex $box 0]] [microns [lindex $box 1]] to [microns $x0] [microns $y0], half over u_hist2"
+    }
+    set blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+    $blockage setMaxDensity 50
+  }
+  set failures 0
+  set failed {}
+  check_keepouts $block
+  set boxes_caught [expr {"eco_box_clear_fft_output" in $failed && "eco_box_clear_status" in $failed}]
+  puts "check: self-test [expr {$boxes_caught ? "caught" : "missed"}] the boxes over the SRAMs with $failures failures: $failed"
+  set caught [expr {$caught && $boxes_caught}]
   if {$passed_before && $caught} {
     puts "check_floorplan: SELF-TEST PASS"
     exit 0

@@ -44,10 +44,11 @@ check-sram-clock-self-test: $(CHECK_DB) $(SRAM_FLOW_LIB)
 	$(call each_corner,check_sram_clock,CHECK_SELF_TEST=1)
 
 # met3 tracks free for the soft-decision bus at every cut line through the
-# corridor
+# corridor, and the bus's horizontal wire there at least 90% on met3
 check-corridor: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/check_corridor_tracks.tcl
 
-# The same check with a supply shape added at the worst cut line must fail
+# The same check must fail with a supply shape added at the worst cut line,
+# and with the bus's met3 wire taken as met1
 check-corridor-self-test: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) CHECK_SELF_TEST=1 $(CHECK_OPENROAD) scripts/check_corridor_tracks.tcl

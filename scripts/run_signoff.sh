@@ -80,6 +80,8 @@ step port_skew_self_test make check-port-skew-self-test "$spef"
 step sram_clock make check-sram-clock "$spef"
 step sram_clock_self_test make check-sram-clock-self-test "$spef"
 step worst_paths make worst-paths
+step closure_check_self_test make closure-check-self-test
+step clock_report make clock-report
 step handoff make handoff-base
 
 # Own steps of each revision, on its database, netlist and extraction

@@ -22,7 +22,7 @@ placing the block in the chip are in `doc/integration.rst`.
 
 ## Release 1.0
 
-Release 1.0 is commit bc29c08 (tag `release-1.0`). Run r2,
+Release 1.0 is commit bc29c08. Run r2,
 `SIGNOFF_ARGS=--release make signoff` in a clean clone of that commit, on the
 build folder of run r1, which had built every revision from an empty build
 folder at commit f37e753 (the commits between them change no stage input):
