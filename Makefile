@@ -345,7 +345,7 @@ $(REPORTS)/6_final.png: $(STAMPS)/6_final_image.sha256 $(FLOW_DIR)/6_final.def
 	  || { tail -n 30 $(LOGS)/layout_image_final.log; exit 1; }
 
 .PHONY: image
-image: $(REPORTS)/3_place.png $(REPORTS)/6_final.png $(REPORTS)/6_final_units.png $(REPORTS)/5_grt_congestion.png
+image: $(REPORTS)/3_place.png $(REPORTS)/6_final.png $(REPORTS)/6_final_units.png $(REPORTS)/5_grt_congestion.png $(REPORTS)/6_final_corridor.png
 
 # ---------------------------------------------------------------------------
 # Tests and CI

@@ -744,31 +744,55 @@ stages' regions, with openings only over the repeater columns, so that the
 repeaters' pins stay reachable. met2 and met4 stay open for the vertical
 crossings, and the bus runs straight on met3 from stage to stage.
 
-The leg's repeaters stand in columns across the middle region. Their spacing is
-derived from the met3 wire's resistance and capacitance per um and the
-repeater's drive and input capacitance, read from the technology and Liberty
-views at the slow corner: for a wire of r and c per um and a buffer of output
-resistance R and input capacitance C, the delay per um is least at a spacing
-of about sqrt(2 R C / (r c)). Each bit's repeater sits in the row of its own
-met3 track. The corridor check reports the bus's routed length per layer
-between the two stages and fails when less than 90% of the pass-through leg's
-horizontal wire lies on met3. Its self-test moves the bus to met1 in memory
-and must fail.
+The leg's repeaters stand in four columns across the middle region, at x
+159.2, 1099.9, 2040.7 and 2981.4 um on the current outline, 941 um apart. Each
+of the 129 bits has a buf_8 in each column, in the row of its stage 1
+register (a second bit in the same row goes one cell east). Detailed
+placement builds the leg itself: it takes out the buffers that timing-driven
+global placement left along it and connects the columns, and the repeaters
+are marked do-not-touch, so later repair neither resizes nor moves them.
+
+The spacing is found by query at detailed placement. With met3's resistance
+and capacitance per um and the buf_8 timing view, the resizer's delay model is
+fastest per um at about 3,700 um of wire between repeaters, longer than the
+2.85 mm leg, so delay does not set the spacing. The antenna rule does. Every
+met3 segment reaches its driver's diffusion, so the diffusion-dependent met3
+side-area ratio of the technology LEF applies. With the LEF's gate and
+diffusion areas and a 10% margin it allows 1,171 um of met3 into a buf_8
+input and 296 um into the stage 2 loads. The outer columns therefore stand at
+the two ends of the leg, which also keeps the stage 1 registers' weak outputs
+on short segments, and the inner columns divide the rest evenly.
+
+The corridor check reports the bus's routed length per layer between the two
+stages' regions and fails when less than 90% of that horizontal wire lies on
+met3. On a placed database it counts tracks only. Its self-test adds a supply
+shape at the worst cut line and, separately, takes the bus's met3 wire as met1
+in memory, and both must fail. The rule judges the bus as a whole, so a few
+nets on met1 would pass it. The leg's stage-to-stage slack at both corners is
+in the run record.
 
 ECO whitespace
 ^^^^^^^^^^^^^^
 
 Two boxes are held at 50% density for the ECO cells: one beside the FFT output
-registers (ECO 1, 103 cells) and one beside the STATUS flags of the register
-file (ECO 2, 67 cells). Each box lies in free rows, clear of every macro and
-its 10 um halo, of the corridor and its regions, of the channels between
-macros and of the core edge. Its free area at 50% density is at least four
-times the area of its revision's cells, rounded up to whole rows and sites.
-Global placement finds each box by a search outward from the centroid of the
-registers that it serves and takes the first clear position. The floorplan
-check fails on a box that overlaps a macro or its halo. The ECO scripts place
-their cells in the nearest box or next to it, and put repeaters on nets that
-leave the box for more than 300 um.
+registers (ECO 1, 103 cells) and one beside the STATUS flags and read data of
+the register file (ECO 2, 67 cells). A box's area is four times the area of its
+revision's cells, taken as the cell count times the mean cell area of the
+served registers' module, so that at 50% density twice the cells' area stays
+free. It is square where it fits, otherwise 2:1 or 4:1, in whole rows and
+sites. After global placement a search around the served registers' centroid
+takes the nearest position whose rows are whole (the tap stage cuts the rows
+10 um around each SRAM, so a whole row is clear of the macro and its halo) and
+that overlaps no blockage, region or other box. Cells nearest a box edge are
+then moved just outside it until the box is at most half full.
+
+The floorplan check fails on a box more than 100 um from its registers'
+centroid, or overlapping a macro with its 10 um halo, a blockage, a region or
+the core edge. Its self-test grows one box over ``u_map`` and moves the other
+half onto ``u_hist2`` in memory, and both must fail. The ECO scripts place their
+cells in the nearest box, and put repeaters on nets that leave the box for
+several hundred um. Later stages (the clock tree, repair and legalization with
+the boxes lifted) can fill a box again, which the check does not measure.
 
 SRAM read capture
 ^^^^^^^^^^^^^^^^^
@@ -796,7 +820,7 @@ optimistic at the fast corner. What remains is the hold uncertainty that every
 hold check carries. The derates and the difference between the corners vary
 from port to port, so they are measured rather than budgeted. Where an SRAM
 clock and its readers part at the root of the tree, the derates alone take
-about a tenth of the insertion delay, about 0.5 ns at the slow corner.
+about a tenth of the insertion delay, about 0.35 ns at the slow corner of the release 1.1 tree.
 
 ======================================  =========  ==================================================
 Term                                    Lead, ns   Source
@@ -815,33 +839,56 @@ Clock tree
 
 clk_core has about 4,200 register sinks, 19 clock gates and 18 SRAM clock
 pins spread over the 3151.68 x 1575.84 um die, with its root buffer beside the
-clock pin on the north edge. A tree of clkbuf_16 repeaters about 300 um apart
-reaches the far corner in about ten levels, at about 0.25 ns a level at the
-slow corner, so the insertion delay should be about 3 ns at the slow corner.
-In release 1.0 it was 4.92 to 5.34 ns at the port registers, because the tree
+clock pin on the north edge. In release 1.0 the tree reached the port
+registers 4.92 to 5.34 ns after the pin at the slow corner, because the tree
 builder took the clock gates as macro sinks, built a separate tree to them and
-then delayed the whole register tree to match the gates' subtrees.
+then delayed the whole register tree to match the gates' subtrees (free
+registers at a mean of 5.5 ns, 15 to 16 buffer levels deep, at the clock-tree
+stage of run r1).
 
-From release 1.1 the clock gates do not set the tree's depth. Each gate is
-placed beside its registers, and the free registers are not delayed to match a
-deep gated subtree. The gated subtrees are balanced against the free registers
-by delay buffers at the gate outputs of early gates only. The SRAM clock pins
-stay off the tree and are hung on it afterwards behind their readers
-(*SRAM read capture*). The tree must meet:
+From release 1.1 the clock gates do not set the tree's depth:
+
+1. Each gate moves to the centre of its registers (the soft-decision pipe's
+   two gates keep their fixed places) and is taken off the clock.
+2. One call of the tree builder builds the free register tree of each clock
+   and each gate's own tree as separate roots, so no latency balancing
+   against the gates takes place.
+3. Each gate is hung on the register tree at the buffer whose arrival, plus
+   the gate's own branch delay down to its registers, comes nearest the free
+   registers' mean, early rather than late. A buffer more than 300 um from
+   the gate gets a clkbuf_16 beside it that drives the wire to the gate.
+4. Early gates get delay buffers at their outputs until their registers'
+   mean lies within half a buffer of the free registers' mean.
+5. Each register on a port path more than 0.25 ns from its clock's register
+   mean is aligned: an early one gets clkbuf_2 delay buffers in front of its
+   clock pin, a late one moves to a leaf within 250 um, of the same clock
+   source, whose arrival lies nearer the mean.
+6. The SRAM clock pins are hung on the tree behind their readers (*SRAM read
+   capture*), each behind a clock buffer placed just outside the macro edge
+   next to the pin, so that the long wire ends on the buffer's input rather
+   than on the SRAM pin.
+
+The free registers are reached in six or seven clkbuf_16 levels. With 200 to
+500 um of wire a level costs 0.40 to 0.50 ns at the slow corner, so the
+insertion delay is about 3.5 ns there rather than the 3 ns that a 0.3 ns level
+would give. Larger sink clusters (40 sinks within 150 um) did not remove a
+level. The tree must meet:
 
 ===================================  ===========================================
 Figure                               Target
 ===================================  ===========================================
-Insertion delay at the port          about 3 ns at the slow corner, or a
-registers                            level-by-level account of any excess
-Spread of clk_core at the port       at most 0.5 ns at each corner
-registers
+Insertion delay at the registers     about 3.5 ns at the slow corner
+Spread of clk_core at the port       within 0.5 ns of the register mean at
+registers                            each corner (aligned to 0.25 ns at the
+                                     clock-tree stage)
 SRAM read-capture lead               at least 0.05 ns at each corner
 Hold                                 met at both corners after repair
 ===================================  ===========================================
 
-The run records give the tree's levels, buffers, insertion delay and skew at
-both corners, and the clock power.
+``make clock-report`` gives the tree's insertion delay, levels, buffers and the
+gates' branches against the free registers at both corners on the closed
+database and its extraction, with the clock power. The run records give the
+figures.
 
 Closure margins and stage checks
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -852,28 +899,46 @@ machines. Each repair therefore aims at the sign-off limits less a margin, and
 each stage that repairs a rule checks that rule again after its last change
 and fails the make when the result breaks it:
 
-==========================  ====================  ==========================
-Rule                        Sign-off limit        Flow's target and check
-==========================  ====================  ==========================
-Slew                        1.5 ns                1.35 ns
-Capacitance                 each pin's Liberty    90% of the limit
+==========================  ====================  ==================  ==================
+Rule                        Sign-off limit        Repaired to         Stage check
+==========================  ====================  ==================  ==================
+Slew                        1.5 ns                1.275 ns            1.35 ns
+Capacitance                 each pin's Liberty    80% of the limit    90% of the limit
                             limit (27.56 fF on
                             an SRAM dout pin)
-Antenna ratio               the kit's rule        repaired with a 10% ratio
-                                                  margin, no net over the
-                                                  rule in check_antennas
-Setup                       0 ns                  at least 0 ns on the flow's
-                                                  extraction, both corners
-Hold                        0 ns                  at least 0.05 ns on the
-                                                  flow's extraction
-==========================  ====================  ==========================
+Antenna ratio               the kit's rule        85% of the rule     the rule, no net
+                                                                      over it
+Setup                       0 ns                  +0.05 ns            +0.02 ns
+Hold                        0 ns                  +0.1 ns             +0.05 ns
+==========================  ====================  ==================  ==================
 
-The antenna stage and each closure pass check these figures on the flow's own
-extraction at both corners after their last change. A change that adds load
-(an antenna diode, a rerouted net, a repair buffer) is followed by the
-capacitance and slew repair and by the check. A net that diodes cannot repair
-gets a layer change or a buffer beside the gate. Each check has a self-test
-that runs it on an input that breaks a rule and must fail.
+The figures are taken on the flow's own extraction (the kit's maximum rules at
+the slow corner, minimum at the fast one), one corner a session, with the
+flow's constraints, which leave scan_en and test_mode free so that shift and
+capture paths are timed too. OpenSTA has no capacitance margin of its own, so
+the closure and its check read copies of the timing views with every
+``max_capacitance`` scaled.
+
+The antenna stage runs up to three diode rounds at 85% of the rule, each
+followed by an incremental detailed route, then a jumper round if nets are
+still over the rule. A net that neither repairs (the router's GRT-0243) gets
+its gates upsized to at least four times their gate area, up to drive 16, and
+is routed again. The stage fails the make if any net is still over the rule.
+The closure runs two passes, each reading the extraction of the one before,
+and checks the second pass's result at both corners. A third pass runs only
+when that check fails, and the make fails when the third pass fails it too.
+``make closure-check-self-test`` runs the check with every limit tightened and
+every diode taken off in memory, and must fail on each of its five figures.
+
+Before an incremental detailed route, the wires of nets that end on a router
+tile border inside one of their own pins are taken off. The router's first
+iteration gives each 7 x 7 gcell tile the pins that the kept wires touch, and a
+tile that takes such a pin in while every access point of the pin lies in the
+next tile stops with DRT-1231. This is what stopped the antenna stage of runs
+f1 and r1 on ``u_sample_writer/live[1]`` RESET_B, where no diode was placed.
+A route that stops is not run again in the same session, because the router
+keeps the stopped run's markers: the second route of run r1 reported 2,438
+violations that the written database did not hold.
 
 Power
 ^^^^^

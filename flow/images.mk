@@ -28,3 +28,21 @@ $(REPORTS)/5_grt_congestion.png: $(STAMPS)/5_grt_congestion_image.sha256
 	  || { tail -n 30 $(LOGS)/congestion_image.log; exit 1; }
 
 congestion-image: $(REPORTS)/5_grt_congestion.png
+
+# Draw the signal wires of the soft-decision corridor by layer
+# The whole corridor and a 200 um window around the second repeater column
+# (met1 red, met2 green, met3 blue, met4 yellow)
+.PHONY: corridor-image
+$(eval $(call stamp,6_final_corridor,$(FLOW_DIR)/6_final.def flow/corridor_image.py))
+$(REPORTS)/6_final_corridor.png: $(STAMPS)/6_final_corridor.sha256 $(FLOW_DIR)/6_final.def
+	@echo "corridor_image: drawing $@"
+	@set -- $$(sed -n 's/^floorplan: corridor y \([0-9.]*\) to \([0-9.]*\)$$/\1 \2/p' $(LOGS)/floorplan.log); \
+	test -n "$$2" || { echo "corridor_image: no corridor in $(LOGS)/floorplan.log"; exit 1; }; \
+	for window in "0 3151.68 3200 $@" "1000 1200 1000 $(REPORTS)/6_final_corridor_zoom.png"; do \
+	  set -- $$1 $$2 $$window; \
+	  klayout -zz -rd def_file=$(FLOW_DIR)/6_final.def -rd png_file=$$6 -rd corridor_y0=$$1 -rd corridor_y1=$$2 \
+	    -rd window_x0=$$3 -rd window_x1=$$4 -rd width_px=$$5 -r flow/corridor_image.py >> $(LOGS)/corridor_image.log 2>&1 \
+	    || { tail -n 30 $(LOGS)/corridor_image.log; exit 1; }; \
+	done
+
+corridor-image: $(REPORTS)/6_final_corridor.png
