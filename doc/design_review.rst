@@ -205,8 +205,10 @@ would inherit. Rows L1 to L7 are those findings. The changed physical plan
 (specification, *Soft-decision corridor*, *ECO whitespace*, *Clock tree* and
 *Closure margins and stage checks*) was then read by a reader who had only the
 requirements and the specification, and rows F1 to F9 are that reading's
-cases. Run r3 is the release run: ``SIGNOFF_ARGS="--release --record" make
-signoff`` in a clean clone with an empty build folder.
+cases. Run r3 is the release run, ``SIGNOFF_ARGS="--release --record" make
+signoff`` in a clean clone of commit 6c95ea3 with an empty build folder. It
+stopped in the antenna stage, so several rows have no result on the release
+base yet and say so.
 
 .. list-table::
    :header-rows: 1
@@ -221,27 +223,27 @@ signoff`` in a clean clone with an empty build folder.
      - high
      - A clean rebuild of commit 5e2fd4f on another machine failed ``antenna`` (``core_rst_n`` at 450.9 against 400 on met1, ``u_apb_bridge/net4496`` at 5,422.9 against 2,778.2 on met4, ``net8160`` at 411.3 against 400), ``electrical`` (``u_coef0/u_macro/dout0[14]`` at 28.94 fF against 27.56) and ``record`` in all three revisions. The closure's second pass had reported the antenna nets and the capacitance miss, and the make went on.
      - Repairs aim at the limits less a margin and each repairing stage checks its rules after its last change and fails the make (*Closure margins and stage checks*). Nets that diodes and jumpers cannot repair get upsized gates.
-     - Run r3: the antenna stage and ``closure_check`` at both corners, ``make closure-check-self-test`` (fails on all five figures), ``antenna`` and ``electrical`` of the three sign-off commands
+     - Not yet covered on the release base: run r3 stopped in the antenna stage. In a trial on run r1's antenna result, two closure passes met every margin of ``closure_check`` and the self-test failed on all five figures.
    * - L2
      - high
      - The soft-decision bus ran 338 of its 365 mm between the stages on met1 (runs f1, r1), with 4,371 diodes on 514 pipe nets, although 263 met3 tracks were free.
      - met1 obstructions over the middle region, open only at four buf_8 repeater columns placed by detailed placement at a spacing set by the met3 antenna rule. The corridor check fails below 90% of the bus's horizontal wire on met3.
-     - ``make check-corridor`` and its self-test in run r3 on each revision. In a routed trial on run r1's placement, 99.8% of the wire was on met3 and the check failed run r1's base at 7.2%.
+     - The corridor check on run r3's detailed route passes with 99.8% of the bus's wire on met3 and 291 tracks free. It fails on run r1's base (7.2%), and its self-test passed in a trial on run r1's placement. Not yet run on the ECO revisions of release 1.1.
    * - L3
      - high
      - clk_core reached the port registers 4.92 to 5.34 ns after its pin at the slow corner, because the tree builder delayed the register tree to the gates' subtrees.
      - Gates placed among their registers, built as separate roots and hung on the register tree at a matching depth, port registers aligned to the mean (*Clock tree*).
-     - ``make clock-report`` and ``check-port-skew`` in run r3, ``clocks`` of the sign-off commands
+     - ``flow/clock_report.tcl`` on run r3's clock-tree database (placement parasitics): free registers at a mean of 3.49 ns slow and 1.42 ns fast. Port skew and ``clocks`` of sign-off not yet run on a routed release 1.1 base.
    * - L4
      - medium
      - The STATUS box covered about half of ``u_hist2`` and the FFT-output box a fifth of ``u_map`` and ``u_phase``. ECO 2 placed 27 of its 67 cells outside the boxes.
      - Boxes sized from the ECO cell counts and found by a search for whole rows clear of every macro and halo, blockage and region, within 100 um of their registers (*ECO whitespace*).
-     - The floorplan check and its self-test (both boxes over SRAMs must fail), in CI and in run r3
+     - The floorplan check and its self-test (both boxes over SRAMs must fail) in CI at commit 6c95ea3. Run r3's boxes overlap no macro. ECO placement on the new base not yet run.
    * - L5
      - medium
      - The antenna stage's route stopped with DRT-1231 on ``u_sample_writer/live[1]`` RESET_B in runs f1 and r1, and its retry reported 2,438 violations that the database did not hold.
      - The cause is a wire ending on a router tile border inside the pin. Such nets' wires are taken off before every incremental route, and a stopped route fails the stage instead of running again in the same session.
-     - The antenna stage of run r3, which must end in one route with 0 violations
+     - Not met yet. In a trial on run r1's route with the same diodes, the stage routed once to 0 violations. In run r3 the route stalled at 20 to 32 met1 shorts, because 20 diodes were placed under the corridor's met1 obstructions (record of run r3).
    * - L6
      - low
      - The integration notes listed the chip's input and output delays under the heading "Block's share".
@@ -256,22 +258,22 @@ signoff`` in a clean clone with an empty build folder.
      - high
      - A gate hung at leaf arrival adds its own delay (0.44 to 0.68 ns at the slow corner), so every gated register lands late and no gate is ever early, and the plan delayed only early gates.
      - Each gate is hung at the tree buffer whose arrival plus the gate's own branch comes nearest the free registers' mean, early rather than late, and early gates then get delay buffers.
-     - ``make clock-report`` in run r3 lists each gate's register mean against the free mean at both corners
+     - ``flow/clock_report.tcl`` on run r3's clock-tree database: every gate's registers within 0.11 ns of the free registers' mean at the slow corner. Not yet on a routed base.
    * - F2
      - high
      - The stage checks named corners but not modes, and a shift hop from a free to a gated register can miss hold at the fast corner.
      - The flow's constraints leave scan_en and test_mode free, so repair and the stage check time shift and capture paths with the functional ones.
-     - ``closure_check`` in run r3, and ``timing`` of the sign-off commands in every mode
+     - Not yet run on the release base (run r3 stopped before the closure)
    * - F3
      - high
      - A single 1.35 ns slew target ignores the SRAM pins' own limits (0.5 ns default on din, csb, web and clk; 0.04 ns on addr and wmask).
      - The check compares each pin with its own Liberty limit and the 1.35 ns design limit, whichever is lower. addr and wmask stay listed under ``[[timing.macro_pin]]`` with their reason, as before.
-     - ``closure_check`` and ``electrical`` of the sign-off commands in run r3
+     - Not yet run on the release base (run r3 stopped before the closure)
    * - F4
      - medium
      - The SRAM LEF has no antenna values, so long nets into the macros pass check_antennas.
      - Already in the flow since release 1.0: a run-time copy of the LEF gives each SRAM input 0.06 um2 of gate, and sign-off reads that copy. Two SRAM clock nets broke the rule on it in a trial, so the SRAM clock buffers now stand beside the pins.
-     - ``antenna`` of the sign-off commands in run r3
+     - Not yet run on the release base. In a trial on run r1's route the two SRAM clock nets were the leftovers that no diode repairs.
    * - F5
      - medium
      - The 90% rule sums the whole bus, so a dozen nets could still run on met1 above or below the corridor and pass.
@@ -281,12 +283,12 @@ signoff`` in a clean clone with an empty build folder.
      - medium
      - The boxes are checked only for position at placement, and later stages can fill them again.
      - The floorplan check adds the 100 um distance rule. Free area on the routed base is not measured.
-     - Partly open: the ECO records give the cells placed outside the boxes in run r3
+     - Open. In a trial of both ECO scripts on run r1's database with the new boxes, ECO 2 placed 15 cells outside them (14 repeaters).
    * - F7
      - medium
      - A setup target of 0 ns leaves no room for differences between machines (release 1.0 signed off at +0.069 ns).
      - The closure repairs setup to +0.05 ns and its check fails under +0.02 ns on the flow's extraction.
-     - ``closure_check`` in run r3
+     - Not yet run on the release base (run r3 stopped before the closure)
    * - F8
      - low
      - Self-tests of the project's checks could be read as tests of the build scripts, which the requirements put out of scope.
@@ -295,5 +297,5 @@ signoff`` in a clean clone with an empty build folder.
    * - F9
      - low
      - At 0.32 to 0.33 ns a level the tree needs 11 to 12 levels to the far corner, so "about 3 ns" was low.
-     - The specification gives about 3.5 ns, from six to seven levels at 0.40 to 0.50 ns each as built.
-     - ``make clock-report`` in run r3
+     - The specification gives about 3.5 ns, from six to nine clock cells at 0.40 to 0.50 ns a level as built.
+     - ``flow/clock_report.tcl`` on run r3's clock-tree database: 3.49 ns mean at the slow corner, 6 to 9 levels

@@ -66,8 +66,9 @@ Ports                  Chip's side         Block's side    Clock and period
 =====================  ==================  ==============  ==================
 
 Your chip must bring the clocks to the block's ports so that the block's
-insertion delay below is counted once. In run f1, on the flow's extraction of
-the closed database, the clock arrival at the port registers is:
+insertion delay below is counted once. In release 1.0 (run f1, on the flow's
+extraction of the closed database) the clock arrival at the port registers
+is:
 
 ==========  =====================  =====================
 Clock       ss_100C_1v60           ff_n40C_1v95
@@ -82,6 +83,15 @@ hangs its new flip-flops on three existing leaves, and clk_core then arrives
 between 4.926 and 5.345 ns at the slow corner and between 1.826 and 2.017 ns
 at the fast one (own check on each revision's extraction; the release run's
 record gives the figures of its build).
+
+Release 1.1 builds a shallower tree (specification, *Clock tree*). On run r3's
+clock-tree database, with parasitics estimated from placement, clk_core reaches
+its free registers at 2.59 to 4.30 ns (mean 3.49 ns) at ss_100C_1v60 and 1.05
+to 1.78 ns (mean 1.42 ns) at ff_n40C_1v95, and pclk at 1.02 to 1.05 ns and
+0.41 to 0.42 ns. The 335 clk_core port registers lie within 0.22 ns of the
+register mean at the slow corner. These are not yet figures of a routed
+database, because run r3 stopped before its closure, and release 1.1 has no
+hand-off views yet.
 
 Hold each reset for at least 160 ns in functional mode. After ``rst_core_n`` rises,
 samples are accepted from the second ``clk_core`` edge after the first one that

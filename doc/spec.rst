@@ -868,7 +868,8 @@ From release 1.1 the clock gates do not set the tree's depth:
    next to the pin, so that the long wire ends on the buffer's input rather
    than on the SRAM pin.
 
-The free registers are reached in six or seven clkbuf_16 levels. With 200 to
+The free registers are reached through six to nine clock cells, mostly
+clkbuf_16 (run r3). With 200 to
 500 um of wire a level costs 0.40 to 0.50 ns at the slow corner, so the
 insertion delay is about 3.5 ns there rather than the 3 ns that a 0.3 ns level
 would give. Larger sink clusters (40 sinks within 150 um) did not remove a

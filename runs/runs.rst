@@ -35,6 +35,10 @@ r1     f37e753  make signoff --release      +0.070 (4)   0.000   +0.100  0      
 r2     bc29c08  sign-off commands and own   +0.069 (7)   0.000   +0.099  −           0      as r1               as r1
                 steps on r1's build,
                 release 1.0
+r3     6c95ea3  make signoff --release      +0.031 (8)   0.000   +0.041  0           −      −                   −
+                from an empty build,
+                stopped in the antenna
+                stage (release 1.1)
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -52,11 +56,12 @@ ECO rows give the cells that each revision adds, as sign-off counts them, and
 their commit is the one that records them (record ``eco_revisions.rst``); the
 layout scripts are those of that commit. Runs r1 and r2 build and sign off the
 base, ECO 1 and ECO 2; their row gives the base's figures, and the record gives
-each revision's.
+each revision's. (8) Global route after its repair, on parasitics
+estimated from the global route. The run stopped before any extraction.
 
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2). From run c1 on, timing is at both corners with propagated clocks. From
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.

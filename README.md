@@ -8,17 +8,59 @@ carriers leave in carrier order. It is one flat sky130hd block (`salp_pfb`) at
 50 MHz clock, and a 128-bit soft-decision bus that passes from the west edge to
 the east edge through two register stages.
 
-![Cells of the final database by unit, with the SRAMs, the soft-decision corridor and the ECO boxes (run f1)](runs/f1_units.png)
+![Cells by unit on the detailed route of run r3 (release 1.1 flow), with the SRAMs, the soft-decision corridor and its four repeater columns, and the ECO boxes clear of the SRAMs](runs/r3_units.png)
 
-The picture shows the standard cells of run f1's final database colored by
-unit, with the data flow from the sample port to the bin port. The global
-route's congestion map of the same run is `runs/f1_congestion.png`, and the
-wires of the final layout are in `runs/layout_routed.png`.
+The picture shows the standard cells of run r3's detailed route (release 1.1
+flow, before antenna repair) colored by unit, with the data flow from the sample
+port to the bin port. The global route's congestion map of the same run is
+`runs/r3_congestion.png`, and the corridor's signal wires by layer are in
+`runs/r3_corridor.png` (met3 blue) against release 1.0's `runs/r1_corridor.png`
+(met1 red). Release 1.0's pictures are `runs/f1_units.png`,
+`runs/f1_congestion.png` and `runs/layout_routed.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and the
 testbench and its cases are described in `doc/verification.rst`. Notes for
 placing the block in the chip are in `doc/integration.rst`.
+
+## Release 1.1 (not signed off)
+
+Release 1.1 changes the flow at each cause found in release 1.0
+(`doc/design_review.rst`, rows L1 to L7, and rows F1 to F9 of a fresh reading
+of the changed plan). The RTL stays frozen at 137ab82 and the ECO patches are
+unchanged. The flow of commit 6c95ea3 is release 1.1's, and the specification's
+*Physical plan* describes it:
+
+- clock gates off the tree's depth, port registers aligned to their clock's
+  register mean, SRAM clock buffers beside their pins (`flow/cts.tcl`,
+  `flow/port_clocks.tcl`; figures with `make clock-report`)
+- the soft-decision leg rebuilt in four buf_8 columns at a spacing set by the
+  met3 antenna rule, under met1 obstructions open only at the columns
+  (`flow/detail_place.tcl`); the corridor check fails below 90% of the bus's
+  horizontal wire on met3
+- ECO boxes found clear of every macro and halo, sized from the ECO cell
+  counts, and checked by the floorplan check (`flow/global_place.tcl`)
+- antenna repair at 85% of the rule with upsized gates for nets that diodes
+  and jumpers cannot repair, tile-border pin nets taken off before each
+  incremental route, and no same-session retry (`flow/detail_route_retry.tcl`)
+- closure repaired to 80% of each capacitance limit, 1.275 ns of slew, +0.05 ns
+  setup and +0.1 ns hold, and a stage check at both corners that fails the make
+  (`flow/closure.tcl`, `flow/closure_check.tcl`, `make closure-check-self-test`)
+
+Run r3, `SIGNOFF_ARGS="--release --record" make signoff` in a clean clone of
+6c95ea3 with an empty build folder, reached the antenna stage and was stopped
+there after more than two hours (record `runs/r3_release.rst`). Its detailed
+route had 0 violations and the bus 99.8% on met3 (release 1.0: 7.2%), the clock
+tree's free registers a mean insertion delay of 3.49 ns at the slow corner
+(release 1.0: 5.52 ns at the same stage) in 6 to 9 levels, and the ECO boxes
+no overlap with any macro. The antenna stage's first incremental route then
+stalled at 20 to 32 met1 shorts for 56 iterations. A probe found 20 of the
+round's 1,997 diodes placed under the corridor's met1 obstructions, where their
+pins cannot be reached without a met1 short. The fix, keeping diodes out of the
+obstructed area, is not built yet. No revision of release 1.1 has been signed
+off, and the ECO layouts, sign-off commands and own steps were not run on it.
+CI passes on 6c95ea3 (887 s from a clean clone with an empty HOME, 8 of 8
+steps).
 
 ## Release 1.0
 
@@ -47,56 +89,56 @@ database, GDS, LEF abstract, netlists, Liberty and SPEF at the slow and fast
 corners, SDC of each mode. The record is `runs/r1_release.rst`. Later commits
 change only documents and records.
 
-Signed off: the base revision and both ECO revisions, each with SIGNOFF PASS
-under the release bars, at the targets of the specification. Open: the items
-below.
+Signed off in run r2: the base revision and both ECO revisions, each with
+SIGNOFF PASS under the release bars. A clean rebuild of commit 5e2fd4f (release
+1.0's flow) on another machine of the same kind did not sign off: SIGNOFF FAIL
+for all three revisions, each failing `antenna` (three nets), `electrical`
+(`u_coef0/u_macro/dout0[14]` at 28.94 fF against 27.56 fF) and `record`
+(excepted endpoints 1,518 against 1,514). Its layout also carries the faults
+that release 1.1 addresses (design review rows L1 to L7). Release 1.0 is kept
+for reference and is not a hand-off.
 
 ## Status
 
-The base revision is closed (runs f1 and r1, flow of commit 29c21da, RTL frozen
-at 137ab82, TAPS = 5): `make signoff` builds it from synthesis to GDS on an
-empty build folder, and runs f1 and r1 gave the same routed database. The flow
-carries the frozen RTL to a routed, closed database and a GDS: scan chains
-stitched by placement, clock trees with the gated subtrees balanced to the free
-registers and the SRAM clocks hung behind their readers, global routing with no
-overflow, detailed routing on met1 to met4, one antenna round, then a closure
-stage on the routed database (`make closure`, two passes) that repairs slew,
-capacitance and hold on the flow's own extraction at both corners, routes the
-changed nets again and checks each of them for a full connection.
+Release 1.0's base revision was closed in runs f1 and r1 (flow of commit
+29c21da, RTL frozen at 137ab82, TAPS = 5), and both ECO revisions were laid out
+on it by script (`flow/eco1.tcl`, `flow/eco2.tcl`: 103 and 67 cells added, none
+moved). Its records are `runs/e1_closure.rst`, `runs/eco_revisions.rst` and
+`runs/r1_release.rst`, and `runs/signoff.csv` holds its sign-off figures.
 
-The two functional ECO revisions (specification, Revisions) are patches in
-`eco/` with their testbench cases, and CI runs both benches. `make eco1` lays
-out ECO 1 on the base's closed database and `make eco2` lays out ECO 2 on ECO
-1's, by script (`flow/eco1.tcl`, `flow/eco2.tcl`): 103 and 67 cells added, none
-moved, the clock tree unchanged. The records are `runs/e1_closure.rst` (base),
-`runs/eco_revisions.rst` (ECO layouts) and `runs/r1_release.rst` (release),
-and every sign-off figure is in `runs/signoff.csv`.
+The flow in the repository is release 1.1's, which has not yet reached the
+GDS (run r3, above). `make signoff` on it runs through the detailed route and
+then stops in the antenna stage until the diodes are kept out of the corridor's
+met1 obstructions.
 
-CI (`make test` through `.ci/run`) took 16 min 58 s from a clean clone of
-commit bc29c08 with an empty HOME, 8 of 8 steps passing (the last sign-off
-command of run r2 was still running during its first minutes); the flow lane
-through global placement is most of it. CI runs the corridor track check and
-its self-test on the placed database.
+CI (`make test` through `.ci/run`) took 887 s from a clean clone of commit
+6c95ea3 with an empty HOME, 8 of 8 steps passing; the flow lane through global
+placement is most of it. CI runs the floorplan check (with the ECO box rules),
+the corridor track check and their self-tests on the placed database.
 
 Open items:
 
-- The soft-decision bus runs on met1, not met3, through the middle of the
-  corridor (338 mm of its 365 mm there, run f1 and r1), although the global
-  route takes 80% of met1's capacity away in the corridor; 4,371 of the
-  antenna diodes sit on the pipe's nets. The corridor keeps at least 263 met3
-  tracks free (260 after ECO 2) against 129 needed, but the bus does not use
-  them. Routing, DRC, LVS, antenna and timing pass.
-- ECO 2 places 27 of its 67 cells outside the ECO boxes (22 of them repeaters
-  on the 1.0 to 1.5 mm nets from the FFT to the register file), and the
-  status box lies up to 352 um from the register-file cells it serves.
-- Both ECO whitespace boxes overlap SRAMs (the status box about half of
-  `u_hist2`, the FFT-output box about a fifth of `u_map` and `u_phase`),
-  because the plan centres a 200 um box on registers that sit at a macro
-  edge. The free part of each box is still held at 50% density.
-- After the DRT-1231 stop in the antenna stage, the repeated route reports
-  2,438 violations of its own (runs f1 and r1 alike) that the written
-  database does not show. The routing, DRC and LVS checks of sign-off pass on
-  the result, but the count is not explained.
+- Release 1.1 is not signed off. The antenna stage of run r3 stalled because
+  the antenna repair placed 20 diodes under the corridor's met1 obstructions
+  (`runs/r3_release.rst`). The closure stage, its checks, the ECO layouts on
+  the new base, the sign-off commands and the own steps have not run on the
+  release 1.1 flow, so findings L1 and L5 and the per-revision targets have no
+  result on it yet.
+- The excepted-endpoint count that broke `record` in the rebuild of release 1.0
+  moves with the antenna diodes: the sign-off timer lists antenna diode pins
+  among its timed pins (59 diode pins in scan capture mode on run r2's base),
+  and in scan capture mode the reset ports' two exceptions each cover 479 pins
+  of the reset nets, 958 of run r2's 1,514. Two more diodes on those nets would
+  give the rebuild's +4 (its antenna stage placed 5,874 diodes against run
+  r1's 5,893). This was read from run r2's timing audit and an own fanout trace
+  of run r1's netlist, not on the rebuild itself, so the diode count there is
+  not confirmed.
+- The corridor rule judges the bus as a whole, so a few nets on met1 would pass
+  it (review row F5). ECO box free area is not measured after placement (F6).
+- The clock tree's insertion delay is about 3.5 ns at the slow corner, not the
+  3 ns first estimated; the specification's *Clock tree* gives the account by
+  level. The free registers spread over 1.71 ns, and the port registers are
+  aligned to their mean separately.
 - The ECO layout targets are not in CI, which does not build the routed base.
 - Review rows E6, E8, E11, E12 and E13 keep the gaps that their last column
   lists (`doc/design_review.rst`).
@@ -111,6 +153,7 @@ Open items:
 
 ## Targets and results
 
+These are release 1.0's figures; release 1.1 has none yet at sign-off.
 Figures from the release run r2 (commit bc29c08, on the build of run r1 at
 f37e753) for each revision; the flow's own figures are those of runs f1 and r1.
 Slacks through an SRAM rest on the macro's typical-only Liberty view, derated
@@ -153,12 +196,14 @@ results kept (for example `ln -s /var/cache/salp-pfb/build build`).
 | `make test` | the test command, which CI runs through `.ci/run`. Two lanes run side by side. One runs the model self-checks, the document check and `signoff run -j 6 --only lock,design,bench,mutants,coverage`. The other runs the flow through global placement and scan stitching at 8 threads, then `signoff run -j 8 --early` on that database, the floorplan and chain check and the reset-structure check. Each step logs to `build/ci/NAME.log`, and the run ends with each step's time, the wall time and `N passed, M failed` |
 | `make synth` | ORFS synthesis into `build/flow/1_synth.v` |
 | `make floorplan` | scan replacement, outline, macros, pins, corridor and keep-outs, power grid and taps |
-| `make place` | global placement, scan stitching, buffering and detailed placement, with the placed timing report |
-| `make cts` | clock trees, SRAM clocks on the register tree, gated subtrees balanced to the free registers, timing repair at both corners |
-| `make groute`, `make route` | global routing with repair, then detailed routing and antenna repair |
-| `make closure` | closure on the routed database in two passes: extraction at both corners, slew, capacitance and hold repair on the extracted parasitics, incremental routing of the changed nets and a check that each of them connects every pin, then extraction and timing report of the result |
+| `make place` | global placement with the ECO boxes, scan stitching, buffering, the soft-decision leg's repeater columns and met1 obstructions, and detailed placement, with the placed timing report |
+| `make cts` | clock trees with the clock gates hung at a matching depth, port registers aligned to the mean, SRAM clocks behind their readers, timing repair at both corners |
+| `make groute`, `make route` | global routing with repair, then detailed routing and antenna repair at 85% of the rule; the antenna stage fails if a net stays over the rule |
+| `make closure` | closure on the routed database in two passes (a third only when the stage check fails): extraction at both corners, slew, capacitance, setup and hold repair to their margins on the extracted parasitics, incremental routing and antenna repair of the changed nets, a check that each connects every pin, and the stage check at both corners, which fails the make on a missed margin |
+| `make closure-check-self-test` | the stage check with every limit tightened and the diodes taken off in memory; passes only if the check fails on all five figures |
+| `make clock-report` | insertion delay, levels, tree cells, gate branches and clock power of the closed database at both corners |
 | `make gds` | filler, final database, DEF, netlist and the GDS |
-| `make image` | layout pictures of the placed and final databases and the unit and congestion pictures (`runs/layout_routed.png`, `runs/f1_units.png` and `runs/f1_congestion.png` are those of run f1) |
+| `make image` | layout pictures of the placed and final databases, the unit and congestion pictures and the corridor's wires by layer (`make corridor-image`; run r3's pictures were drawn from its detailed route by the same scripts, since the run did not reach the final database) |
 | `make signoff` | everything to GDS for the base and both ECO revisions, then the three `signoff` commands one after another (4 cores each, in the background) and, beside them, the own steps on each revision: gate-level scan and four-state simulations, outline, corridor tracks, port-register skew and SRAM read capture with their self-tests, worst paths (base) and the hand-off views. `SIGNOFF_ARGS` passes `--release` or `--record` to the commands. About three hours on an empty build folder (run r1: 66 minutes of stage time for the base to GDS, 25 for the ECO syntheses and layouts, 23 to 24 for each command) |
 | `make scan-sim`, `make xprop-sim` | scan shift simulation of every chain and the four-state reset run of the final netlist (Icarus) |
 | `make check-outline`, `make check-corridor`, `make check-port-skew`, `make check-sram-clock` | the project's own checks: outline and utilization, met3 tracks free for the bus in the corridor, insertion delay at the port registers, SRAM read-capture clocks (design review R14); `make eco1-check-corridor` and so on run one on a revision |
