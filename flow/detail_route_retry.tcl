@@ -100,10 +100,37 @@ proc diode_count {} {
 # met4, one buf_2 input on met3), which no diode count repairs (GRT-0243) and
 # which cannot jump above met4. ARGS go to repair_antennas. Returns the nets that
 # still break the rule.
+# Hold placement blockages over the met1 obstructions while diodes go in
+# The antenna repair places its diodes regardless of the corridor's fence. In
+# run r3 it put 20 of 1,997 diodes under the corridor's met1 obstructions,
+# whose pins then cannot be reached without a met1 short, and the route
+# stalled at 20 to 32 shorts. With these blockages the same round placed none
+# there (probe on run r3's detailed route). They are taken off afterwards, so
+# that the filler still covers the rows.
+proc obstruction_blockages {} {
+  set block [ord::get_db_block]
+  set met1 [[$block getTech] findLayer met1]
+  set blockages {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $met1} continue
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $blockages
+}
+
+proc repair_antennas_held {args} {
+  set blockages [obstruction_blockages]
+  repair_antennas {*}$args
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 proc repair_antennas_routed {tag margin rounds args} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set diodes [diode_count]
-    repair_antennas -iterations 1 -ratio_margin $margin {*}$args
+    repair_antennas_held -iterations 1 -ratio_margin $margin {*}$args
     set added [expr {[diode_count] - $diodes}]
     puts "repair_antennas_routed: round $round added $added diodes"
     if {$added == 0} break
@@ -113,7 +140,7 @@ proc repair_antennas_routed {tag margin rounds args} {
   set left [check_antennas -report_file $::env(REPORTS)/${tag}.rpt]
   if {$left > 0} {
     puts "repair_antennas_routed: $left nets over the rule after the diode rounds, jumper round"
-    repair_antennas -jumper_only -iterations 1 -ratio_margin $margin {*}$args
+    repair_antennas_held -jumper_only -iterations 1 -ratio_margin $margin {*}$args
     detailed_route_incremental $::env(REPORTS)/${tag}_drc.rpt $::env(FLOW_DIR)/logs/${tag}_route.log
     set left [check_antennas -report_file $::env(REPORTS)/${tag}.rpt]
   }

@@ -1131,7 +1131,7 @@ proc repair_changed_antennas {pins_before} {
     }
   }
   set diodes [diode_count]
-  repair_antennas -iterations 1 -ratio_margin 0 -allow_congestion
+  repair_antennas_held -iterations 1 -ratio_margin 0 -allow_congestion
   foreach net $marked { $net clearSpecial }
   return [expr {[diode_count] - $diodes}]
 }
