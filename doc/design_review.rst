@@ -223,7 +223,7 @@ base yet and say so.
      - high
      - A clean rebuild of commit 5e2fd4f on another machine failed ``antenna`` (``core_rst_n`` at 450.9 against 400 on met1, ``u_apb_bridge/net4496`` at 5,422.9 against 2,778.2 on met4, ``net8160`` at 411.3 against 400), ``electrical`` (``u_coef0/u_macro/dout0[14]`` at 28.94 fF against 27.56) and ``record`` in all three revisions. The closure's second pass had reported the antenna nets and the capacitance miss, and the make went on.
      - Repairs aim at the limits less a margin and each repairing stage checks its rules after its last change and fails the make (*Closure margins and stage checks*). Nets that diodes and jumpers cannot repair get upsized gates.
-     - Not yet covered on the release base: run r3 stopped in the antenna stage. In a trial on run r1's antenna result, two closure passes met every margin of ``closure_check`` and the self-test failed on all five figures.
+     - Antenna half: run r3a's antenna stage left no net over the rule after diode rounds at 85% and eight upsized gates. Closure half not yet run on the release base. In a trial on run r1's antenna result, two closure passes met every margin of ``closure_check`` and the self-test failed on all five figures.
    * - L2
      - high
      - The soft-decision bus ran 338 of its 365 mm between the stages on met1 (runs f1, r1), with 4,371 diodes on 514 pipe nets, although 263 met3 tracks were free.
@@ -243,7 +243,7 @@ base yet and say so.
      - medium
      - The antenna stage's route stopped with DRT-1231 on ``u_sample_writer/live[1]`` RESET_B in runs f1 and r1, and its retry reported 2,438 violations that the database did not hold.
      - The cause is a wire ending on a router tile border inside the pin. Such nets' wires are taken off before every incremental route, and a stopped route fails the stage instead of running again in the same session.
-     - Not met yet. In a trial on run r1's route with the same diodes, the stage routed once to 0 violations. In run r3 the route stalled at 20 to 32 met1 shorts, because 20 diodes were placed under the corridor's met1 obstructions (record of run r3).
+     - Run r3a: the antenna stage passed, every incremental route ending at 0 violations with no DRT-1231. In run r3 it had stalled at 20 to 32 met1 shorts, because 20 diodes were placed under the corridor's met1 obstructions, which the diode rounds now keep clear (record of run r3).
    * - L6
      - low
      - The integration notes listed the chip's input and output delays under the heading "Block's share".

@@ -8,10 +8,11 @@ registers aligned, the SRAM clock buffers beside their pins, the soft-decision
 leg in repeater columns under met1 obstructions, the ECO boxes clear of the
 SRAMs, antenna repair with a margin and the closure's stage checks. It reached
 the antenna stage and was stopped there after more than two hours, because the
-stage's first incremental detailed route did not converge. No revision was
-signed off, and the ECO layouts, the sign-off commands and the own steps did
-not run. Commits after 6c95ea3 change only documents, records and the picture
-targets.
+stage's first incremental detailed route did not converge. Its cause was found
+and fixed in commit 622e9a0, and run r3a then passed the antenna stage on r3's
+build (below). No revision was signed off, and the closure, the ECO layouts,
+the sign-off commands and the own steps did not run. Between 6c95ea3 and
+622e9a0 only documents, records and the picture targets changed.
 
 Build
 -----
@@ -148,11 +149,42 @@ leaves a met1 short with the obstruction that no iteration can remove. The
 count matches the 20 violations at which the route stalled. The middle region
 is an exclusive fence for the leg's repeaters, but the antenna repair places its
 diodes without regard to it. The fix for the next run is to keep the diodes out
-of the obstructed area: a hard placement blockage over each met1 obstruction,
-set with the obstructions in detailed placement, or diodes under an obstruction
-moved out before each route. Neither is built yet. The same stall was seen in
-the corridor trial on run r1's placement (12 violations), where it was not
-traced.
+of the obstructed area. The same stall was seen in the corridor trial on run
+r1's placement (12 violations), where it was not traced. The probe, repeated
+with a hard placement blockage over each met1 obstruction, placed the same
+1,997 diodes and none of them under an obstruction. Commit 622e9a0 holds such
+blockages around every diode round of the flow and the ECO scripts, and takes
+them off afterwards so that the filler still covers the rows.
+
+Run r3a: the antenna stage again
+--------------------------------
+
+Run r3a is ``make build/flow/5_3_antenna.odb`` in run r3's clone, updated to
+commit 622e9a0, on r3's build folder. Only the antenna stage's inputs had
+changed, so only it ran. It passed in 1,241 s:
+
+=====================  ========  ====================================
+Step                   Diodes    Incremental route
+=====================  ========  ====================================
+round 1 at 85%         1,997     3,293 violations to 0 in 9 iterations
+round 2                370       1,895 to 0 in 4 iterations
+round 3                87        577 to 0 in 4 iterations
+jumper round           none      80 to 0 in 4 iterations
+gates upsized          8 cells   325 to 0 in 4 iterations
+=====================  ========  ====================================
+
+Five nets were still over the rule after the diode rounds, and the jumper round
+repaired none of them. Eight gates on them were upsized (four sram_input_buffer
+and one placement buffer from buf_2 to buf_8, an xnor2, a nand2 and an and2 to
+drive 4), and one scan flip-flop input (``u_sample_writer/newest[7]`` SCD) has
+no stronger size. After the last route no net is over the rule and every net
+has its wires. No route stopped on a pin (no DRT-1231), and each route ended at
+0 violations, so findings L5 and the antenna half of L1 hold on the release
+base. The database holds 2,454 diodes (release 1.0: 6,277 after closure), 88 of
+them on the pipe's nets (nets under ``u_sd_pipe`` and the sdi and sdo port nets;
+release 1.0: 4,371 on 514). The corridor check on the result passes with 99.8%
+of the bus's wire on met3. The closure and everything after it were not run in
+this session.
 
 What was not run
 ----------------

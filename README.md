@@ -56,9 +56,14 @@ tree's free registers a mean insertion delay of 3.49 ns at the slow corner
 no overlap with any macro. The antenna stage's first incremental route then
 stalled at 20 to 32 met1 shorts for 56 iterations. A probe found 20 of the
 round's 1,997 diodes placed under the corridor's met1 obstructions, where their
-pins cannot be reached without a met1 short. The fix, keeping diodes out of the
-obstructed area, is not built yet. No revision of release 1.1 has been signed
-off, and the ECO layouts, sign-off commands and own steps were not run on it.
+pins cannot be reached without a met1 short. Commit 622e9a0 holds placement
+blockages over the obstructions while diodes go in, and run r3a (the antenna
+stage again on r3's build at that commit) passed in 1,241 s: three diode rounds,
+a jumper round and eight upsized gates, each incremental route ending at 0
+violations, no net over the rule, 2,454 diodes (88 on the pipe's nets, against
+4,371 in release 1.0). No revision of release 1.1 has been signed off, and the
+closure, the ECO layouts, the sign-off commands and the own steps were not run
+on it.
 CI passes on 6c95ea3 (887 s from a clean clone with an empty HOME, 8 of 8
 steps).
 
@@ -107,9 +112,8 @@ moved). Its records are `runs/e1_closure.rst`, `runs/eco_revisions.rst` and
 `runs/r1_release.rst`, and `runs/signoff.csv` holds its sign-off figures.
 
 The flow in the repository is release 1.1's, which has not yet reached the
-GDS (run r3, above). `make signoff` on it runs through the detailed route and
-then stops in the antenna stage until the diodes are kept out of the corridor's
-met1 obstructions.
+GDS: runs r3 and r3a carried it through the antenna stage, and the closure is
+its next stage to run.
 
 CI (`make test` through `.ci/run`) took 887 s from a clean clone of commit
 6c95ea3 with an empty HOME, 8 of 8 steps passing; the flow lane through global
@@ -118,12 +122,12 @@ the corridor track check and their self-tests on the placed database.
 
 Open items:
 
-- Release 1.1 is not signed off. The antenna stage of run r3 stalled because
-  the antenna repair placed 20 diodes under the corridor's met1 obstructions
-  (`runs/r3_release.rst`). The closure stage, its checks, the ECO layouts on
-  the new base, the sign-off commands and the own steps have not run on the
-  release 1.1 flow, so findings L1 and L5 and the per-revision targets have no
-  result on it yet.
+- Release 1.1 is not signed off. Runs r3 and r3a reached the end of the
+  antenna stage (`runs/r3_release.rst`). The closure stage and its checks, the
+  final database and GDS, the ECO layouts on the new base, the sign-off
+  commands, the own steps and a clean `make signoff` from an empty build folder
+  in one piece have not run on the release 1.1 flow, so the closure half of
+  finding L1 and the per-revision targets have no result on it yet.
 - The excepted-endpoint count that broke `record` in the rebuild of release 1.0
   moves with the antenna diodes: the sign-off timer lists antenna diode pins
   among its timed pins (59 diode pins in scan capture mode on run r2's base),
