@@ -223,7 +223,7 @@ base yet and say so.
      - high
      - A clean rebuild of commit 5e2fd4f on another machine failed ``antenna`` (``core_rst_n`` at 450.9 against 400 on met1, ``u_apb_bridge/net4496`` at 5,422.9 against 2,778.2 on met4, ``net8160`` at 411.3 against 400), ``electrical`` (``u_coef0/u_macro/dout0[14]`` at 28.94 fF against 27.56) and ``record`` in all three revisions. The closure's second pass had reported the antenna nets and the capacitance miss, and the make went on.
      - Repairs aim at the limits less a margin and each repairing stage checks its rules after its last change and fails the make (*Closure margins and stage checks*). Nets that diodes and jumpers cannot repair get upsized gates.
-     - Antenna half: run r3a's antenna stage left no net over the rule after diode rounds at 85% and eight upsized gates. Closure half not yet run on the release base. In a trial on run r1's antenna result, two closure passes met every margin of ``closure_check`` and the self-test failed on all five figures.
+     - Antenna half: run r3a's antenna stage left no net over the rule after diode rounds at 85% and eight upsized gates. Run r3b: the closure's stage check passed at both corners (setup +0.073 ns, hold +0.091 ns slow, no slew, capacitance or antenna miss). The self-test failed on all five figures when run by hand on run r1's closed database. Sign-off's ``antenna`` and ``electrical`` not yet run on the release base.
    * - L2
      - high
      - The soft-decision bus ran 338 of its 365 mm between the stages on met1 (runs f1, r1), with 4,371 diodes on 514 pipe nets, although 263 met3 tracks were free.

@@ -9,8 +9,9 @@ leg in repeater columns under met1 obstructions, the ECO boxes clear of the
 SRAMs, antenna repair with a margin and the closure's stage checks. It reached
 the antenna stage and was stopped there after more than two hours, because the
 stage's first incremental detailed route did not converge. Its cause was found
-and fixed in commit 622e9a0, and run r3a then passed the antenna stage on r3's
-build (below). No revision was signed off, and the closure, the ECO layouts,
+and fixed in commit 622e9a0, and runs r3a and r3b then passed the antenna stage and the
+closure on r3's build (below). No revision was signed off, and the final
+stage, the ECO layouts,
 the sign-off commands and the own steps did not run. Between 6c95ea3 and
 622e9a0 only documents, records and the picture targets changed.
 
@@ -183,8 +184,35 @@ has its wires. No route stopped on a pin (no DRT-1231), and each route ended at
 base. The database holds 2,454 diodes (release 1.0: 6,277 after closure), 88 of
 them on the pipe's nets (nets under ``u_sd_pipe`` and the sdi and sdo port nets;
 release 1.0: 4,371 on 514). The corridor check on the result passes with 99.8%
-of the bus's wire on met3. The closure and everything after it were not run in
-this session.
+of the bus's wire on met3.
+
+Run r3b: the closure
+--------------------
+
+Run r3b is ``make build/flow/5_4_closure.odb`` on the same build at commit
+dd96d64 (no stage input changed since 622e9a0). The two passes took 796 and
+310 s. The first upsized 77 drivers, added 2 slew repeaters, buffered 16 SRAM
+outputs against the 80% capacitance target and routed 838 nets again, the
+second upsized 2 drivers and routed 10. Both passes' antenna rounds left no net
+over the rule, and the route checks found every changed net connected. The
+stage check passed on the second pass, so no third pass ran:
+
+.. code-block:: text
+
+   closure_check: slow   setup slack             0.073  (ns, at least 0.02)  pass
+   closure_check: slow   hold slack              0.091  (ns, at least 0.05)  pass
+   closure_check: slow   max slew               0 pins  (over 1.35 ns)  pass
+   closure_check: slow   max capacitance        0 pins  (over 90% of limit)  pass
+   closure_check: slow   antenna                0 nets  (over the ratio)  pass
+   closure_check: fast   setup slack             4.367  (ns, at least 0.02)  pass
+   closure_check: fast   hold slack              0.100  (ns, at least 0.05)  pass
+   closure_check: fast   max slew               0 pins  (over 1.35 ns)  pass
+   closure_check: fast   max capacitance        0 pins  (over 90% of limit)  pass
+
+The closed base therefore holds the flow's stated margins on its own
+extraction. The final database, the GDS, the ECO layouts, the sign-off commands
+and the own steps were not run in this session, so none of these figures is a
+sign-off figure yet.
 
 What was not run
 ----------------

@@ -41,6 +41,8 @@ r3     6c95ea3  make signoff --release      +0.031 (8)   0.000   +0.041  0      
                 stage (release 1.1)
 r3a    622e9a0  antenna stage again on      −            −       −       −           −      2,454 diodes        −
                 r3's build, passed
+r3b    dd96d64  closure on r3a's database,  +0.073 (4)   0.000   +0.091  −           −      −                   −
+                stage check passed
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -64,6 +66,6 @@ estimated from the global route. The run stopped before any extraction.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3 and r3a). From run c1 on, timing is at both corners with propagated clocks. From
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.

@@ -61,9 +61,12 @@ blockages over the obstructions while diodes go in, and run r3a (the antenna
 stage again on r3's build at that commit) passed in 1,241 s: three diode rounds,
 a jumper round and eight upsized gates, each incremental route ending at 0
 violations, no net over the rule, 2,454 diodes (88 on the pipe's nets, against
-4,371 in release 1.0). No revision of release 1.1 has been signed off, and the
-closure, the ECO layouts, the sign-off commands and the own steps were not run
-on it.
+4,371 in release 1.0). Run r3b then ran the closure on that database: two
+passes, and the stage check passed at both corners on the flow's extraction
+(setup +0.073 ns and hold +0.091 ns slow, hold +0.100 ns fast, no pin over
+1.35 ns or 90% of its capacitance limit, no net over the antenna rule). No
+revision of release 1.1 has been signed off, and the final stage and GDS, the
+ECO layouts, the sign-off commands and the own steps were not run on it.
 CI passes on 6c95ea3 (887 s from a clean clone with an empty HOME, 8 of 8
 steps).
 
@@ -112,8 +115,8 @@ moved). Its records are `runs/e1_closure.rst`, `runs/eco_revisions.rst` and
 `runs/r1_release.rst`, and `runs/signoff.csv` holds its sign-off figures.
 
 The flow in the repository is release 1.1's, which has not yet reached the
-GDS: runs r3 and r3a carried it through the antenna stage, and the closure is
-its next stage to run.
+GDS: runs r3, r3a and r3b carried it through the closure, and the final stage
+is its next stage to run.
 
 CI (`make test` through `.ci/run`) took 887 s from a clean clone of commit
 6c95ea3 with an empty HOME, 8 of 8 steps passing; the flow lane through global
@@ -122,12 +125,11 @@ the corridor track check and their self-tests on the placed database.
 
 Open items:
 
-- Release 1.1 is not signed off. Runs r3 and r3a reached the end of the
-  antenna stage (`runs/r3_release.rst`). The closure stage and its checks, the
-  final database and GDS, the ECO layouts on the new base, the sign-off
+- Release 1.1 is not signed off. Runs r3, r3a and r3b reached the end of the
+  closure (`runs/r3_release.rst`). The final database and GDS, the ECO layouts on the new base, the sign-off
   commands, the own steps and a clean `make signoff` from an empty build folder
-  in one piece have not run on the release 1.1 flow, so the closure half of
-  finding L1 and the per-revision targets have no result on it yet.
+  in one piece have not run on the release 1.1 flow, so the per-revision
+  targets have no sign-off result on it yet.
 - The excepted-endpoint count that broke `record` in the rebuild of release 1.0
   moves with the antenna diodes: the sign-off timer lists antenna diode pins
   among its timed pins (59 diode pins in scan capture mode on run r2's base),
