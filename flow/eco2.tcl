@@ -701,16 +701,42 @@ foreach inst $new_cells {
 }
 
 # Join the new flops' clock and reset pins
-# Each takes the net of the same pin on the nearest start flop whose pin the
-# netlist puts on the same signal, within its own module where there is
-# one, so new flops hang on existing clock leaves and no clock buffer is
-# added.
+# A reset or set pin takes the net of the same pin on the nearest start flop
+# whose pin the netlist puts on the same signal, within its own module where
+# there is one. A clock pin takes a leaf of the same signal that has room
+# under the clock slew limit: the base tree's leaves drive up to 30
+# registers each and the fullest reach the limit with nothing to spare
+# (specification, Clock tree). In run r5c the nearest-flop rule put one flag
+# flop on clknet_leaf_95 (30 registers, 0.149 ns at the typical corner by the
+# clock slew check) and four on clknet_leaf_37 (25 registers, 0.127 ns), and
+# sign-off failed 31 clock pins of the two leaves at up to 155 ps. A clock
+# pin therefore weighs the leaves of the start flops on its signal within
+# 100 um of it (within the nearest one's distance when none is that close),
+# tries itself on each, and stays on the one whose worst input pin slew at
+# the slow corner on placement parasitics is the lowest. The flops join one
+# after another, so each sees the ones before. No clock buffer is added.
+proc leaf_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {![string is double -strict $value]} {
+        error "eco2: no $property at [get_full_name $pin]"
+      }
+      if {$value > $worst} { set worst $value }
+    }
+  }
+  return $worst
+}
+set leaf_reach [expr {100 * $dbu}]
 dict for {index inst} $flops {
   foreach {pin name} [lindex [lindex $cells $index] 1] {
     if {$pin ni {CLK RESET_B SET_B}} continue
     set signal [find_name $name]
     lassign [centre $inst] x y
-    set best ""
+    set siblings {}
     foreach same_module {1 0} {
       foreach load [dict get $loads $signal] {
         lassign $load other other_pin
@@ -719,16 +745,44 @@ dict for {index inst} $flops {
         set sibling [dict get $db_insts $other_name]
         if {$same_module && [file dirname [$sibling getName]] ne [file dirname [$inst getName]]} continue
         lassign [centre $sibling] sx sy
-        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-          set best $sibling
-          set best_distance $distance
+        lappend siblings [list $sibling [expr {abs($sx - $x) + abs($sy - $y)}]]
+      }
+      if {[llength $siblings] > 0} break
+    }
+    if {[llength $siblings] == 0} { error "eco2: no start flop shares $pin of [$inst getName]" }
+    set siblings [lsort -integer -index 1 $siblings]
+    lassign [lindex $siblings 0] best best_distance
+    set term [$inst findITerm $pin]
+    if {$pin eq "CLK"} {
+      # One candidate a leaf, the nearest of its flops
+      set reach [expr {max($leaf_reach, $best_distance)}]
+      set candidates {}
+      foreach item $siblings {
+        lassign $item sibling distance
+        if {$distance > $reach} break
+        set net [[$sibling findITerm $pin] getNet]
+        if {![dict exists $candidates [$net getName]]} {
+          dict set candidates [$net getName] [list $sibling $distance $net]
         }
       }
-      if {$best ne ""} break
+      set best_slew ""
+      set tried {}
+      dict for {net_name candidate} $candidates {
+        lassign $candidate sibling distance net
+        $term connect $net
+        estimate_parasitics -placement
+        set slew [leaf_slew $net]
+        $term disconnect
+        lappend tried [format "%s %.3f" $net_name $slew]
+        if {$best_slew eq "" || $slew < $best_slew} {
+          set best $sibling
+          set best_distance $distance
+          set best_slew $slew
+        }
+      }
+      puts "eco2: [$inst getName]/CLK leaves tried (worst slew at the slow corner, ns): [join $tried {; }]"
     }
-    if {$best eq ""} { error "eco2: no start flop shares $pin of [$inst getName]" }
-    [$inst findITerm $pin] connect [[$best findITerm $pin] getNet]
+    $term connect [[$best findITerm $pin] getNet]
     puts [format "eco2: %s/%s on %s of %s, %.1f um away" [$inst getName] $pin \
       [[[$best findITerm $pin] getNet] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
