@@ -209,8 +209,9 @@ cases. Run r3 is the first release run, ``SIGNOFF_ARGS="--release --record" make
 signoff`` in a clean clone of commit 6c95ea3 with an empty build folder. It
 stopped in the antenna stage. Runs r3c, r4, r5 and r5b went on towards
 sign-off (record of runs r3c to r5b), and rows S1 to S4 are the faults that
-they found. No run has signed off release 1.1, so several rows have no
-sign-off result yet and say so.
+they found. Runs r5c, r6 and r6r (record of runs r5c to r7) found rows S5 to
+S7 and signed off all three revisions on run r6's build; the release run from
+a clean checkout of the recorded commit is still open (row S6).
 
 .. list-table::
    :header-rows: 1
@@ -305,12 +306,12 @@ sign-off result yet and say so.
      - high
      - Sign-off on run r3's base (probe: ``make signoff`` on the build of runs r3, r3a and r3b) failed ``grid``: the 516 repeaters of the soft-decision leg had their 2,064 supply pins on no net, and ``ir`` could not count their current. Detailed placement marked them dont_touch before ``global_connect``, which leaves such cells alone.
      - The repeaters' supplies are tied before they are marked.
-     - Own trace of run r3c's final database (the 2,064 pins). On run r5's detailed placement all 516 repeaters have their four supply pins on a net and are dont_touch (own query). Sign-off's ``grid`` and ``ir`` on a base with the fix not yet run.
+     - Own trace of run r3c's final database (the 2,064 pins). On run r5's detailed placement all 516 repeaters have their four supply pins on a net and are dont_touch (own query). Sign-off's ``grid`` and ``ir`` passed on runs r5c and r6r in all three revisions.
    * - S2
      - high
      - The same probe failed ``clocks``: 230 register clock pins at up to 455 ps at the typical corner (limit 150 ps). Leaf nets also carried the long wires (up to 950 um) to the SRAM clock buffers beside the macro pins, and one port register's clkbuf_2 delay buffer was taken as the leaf for ``u_coef0``'s clk0, 539 um away. No flow step looked at the typical corner.
      - A feed buffer beside the leaf drives each SRAM clock wire longer than 150 um, delay buffers are never leaves, and ``flow/clock_slew_check.tcl`` fails the clock-tree stage (placement parasitics) and the closure (slow extraction) on a clock pin over 150 ps at the typical corner, with ``make clock-slew-check-self-test``. The tree's ordinary leaves stay at 0.144 to 0.146 ns, so the margin is about 4 ps (open, *Clock tree*).
-     - Run r5b: the clock tree stage's check read 0.146 ns on placement parasitics and the closure's 0.150 ns on the slow extraction, none over. Sign-off's ``clocks`` not yet run on a base with the fix; the margin is open.
+     - Run r5b: the clock tree stage's check read 0.146 ns on placement parasitics and the closure's 0.150 ns on the slow extraction, none over. Sign-off's ``clocks`` passed on the bases of runs r5c (144.8 ps) and r6r (144.8 ps); for the revisions see row S5. The margin is open.
    * - S3
      - high
      - Run r4 (clean clone of commit 0599e41, empty build folder) failed the antenna stage: the third of three diode rounds still added 67 diodes, and its route left ``clknet_leaf_137_clk_core_root`` at a met3 side-area ratio of 2,184 against 400 at ``u_reorder_buffer/read1_valid`` CLK, which neither the jumper round nor upsizing repaired. A fourth round on that database put one diode at the pin (probe).
@@ -320,4 +321,19 @@ sign-off result yet and say so.
      - high
      - Run r5 (clean clone of commit 0c2d8d4, empty build folder) failed the closure: its third pass left +0.008 ns of hold at the fast corner against the +0.05 ns floor. 45 clock nets of the tree stage were named like their driving instances, so the flow's SPEF reader dropped their parasitics (STA-1652), and the closure had repaired hold on those figures since run r3b (whose check read +0.100 ns fast where sign-off found +0.047 ns in run r3c).
      - The tree stage names those nets apart from their drivers, and the extraction fails on any net that shares an instance's name.
-     - The extraction's name check failed on run r5's antenna database (45 nets). Run r5b: no clash, the closure added 120 hold buffers in its first pass, and its stage check passed at both corners (hold +0.067 ns fast). Sign-off not yet run on that base.
+     - The extraction's name check failed on run r5's antenna database (45 nets). Run r5b: no clash, the closure added 120 hold buffers in its first pass, and its stage check passed at both corners (hold +0.067 ns fast). Sign-off's hold: +0.101 ns on r5c's base, +0.102 ns on r6r's (flow's check +0.061 ns).
+   * - S5
+     - high
+     - Run r5c (sign-off of run r5b's base and its ECO layouts) failed ``clocks`` on ECO 2: 31 register clock pins at up to 155.3 ps at the typical corner. ECO 2 had hung its element flag on the nearest start flop's leaf, which already drove 30 registers at 0.149 ns (clock slew check's method), and all four status flags on one leaf (25 to 29 registers, 0.127 to 0.151 ns). ECO 1 had already moved that full leaf's wires in its incremental route (65.8 to 74.6 fF) without changing its pins, and sign-off read 149.5 ps on ECO 1.
+     - ECO 2 tries each new flop's clock pin on the leaves of its signal within 100 um and keeps the one with the lowest slew at the slow corner on placement parasitics (commit 8d87ec0). The base tree's margin stays open (row S2).
+     - Run r5d: ``clocks`` passed on ECO 2 laid out by the new rule (147.3 ps). Run r6r: ECO 1 149.0 ps, ECO 2 148.5 ps. The clock slew check on a revision's slow extraction is 5 to 10 ps more pessimistic than sign-off (ECO 1 of r5c: 0.159 ns against sign-off's 149.5 ps), so it is not a make-time check on the revisions; sign-off's ``clocks`` is the only check there.
+   * - S6
+     - medium
+     - Run r6 (clean clone, empty build folder, ``SIGNOFF_ARGS="--release --record" make signoff``) built everything and passed every own step, and its three sign-off commands stopped at once: ``signoff`` refuses ``--release`` with ``--record`` ("write it in a run of your own"). Runs r3, r4 and r5 were started the same way and never reached the commands.
+     - The record is written by a run of its own (``--record``) and committed; the release run (``--release``) then compares with it. README and records give that order.
+     - Run r6r: the record runs passed (28, 29 and 29 checks) and wrote ``runs/signoff.csv``; the release runs on the same build then passed with ``record`` among their checks. A release run from a clean checkout of the commit that holds the record has not run (open).
+   * - S7
+     - medium
+     - Rebuilds are not bit for bit. Runs r5b and r6 (same cores, same thread count) built the same detailed route and then different antenna diodes; run r7 on other cores differed from detailed placement on. Sign-off's ``record`` counts excepted endpoints, which include the antenna diode pins on the reset nets in scan capture, and the count moved from 1,494 (run r5c) to 1,508 (run r6). Release 1.0's rebuild failed ``record`` at 1,518 against 1,514.
+     - Not fixed. Keeping diodes off the reset nets (jumpers or buffers there), or finding the antenna stage's source of variation, would make the count repeat.
+     - Own comparison of the stage logs of runs r5b, r6 and r7 (record of runs r5c to r7). Open.

@@ -84,17 +84,28 @@ between 4.926 and 5.345 ns at the slow corner and between 1.826 and 2.017 ns
 at the fast one (own check on each revision's extraction; the release run's
 record gives the figures of its build).
 
-Release 1.1 builds a shallower tree (specification, *Clock tree*). On run r3's
-clock-tree database, with parasitics estimated from placement, clk_core reaches
-its free registers at 2.59 to 4.30 ns (mean 3.49 ns) at ss_100C_1v60 and 1.05
-to 1.78 ns (mean 1.42 ns) at ff_n40C_1v95, and pclk at 1.02 to 1.05 ns and
-0.41 to 0.42 ns. The 335 clk_core port registers lie within 0.22 ns of the
-register mean at the slow corner. On run r3c's routed base (an earlier state
-of the release 1.1 flow, sign-off's own parasitics), clk_core reached its port
-registers at a mean of 3.30 ns at ss_100C_1v60, 1.88 ns at tt_025C_1v80 and
-1.25 ns at ff_n40C_1v95, within 0.32, 0.20 and 0.15 ns of that mean, and pclk
-at 0.99, 0.56 and 0.38 ns. Release 1.1 is not signed off, so these figures and
-its hand-off views are not final.
+Release 1.1 builds a shallower tree (specification, *Clock tree*). On run r6's
+closed base (the base that sign-off passed in run r6r; own port-skew check and
+``make clock-report`` on the flow's extraction), clk_core reaches its port
+registers as follows, and the chip should plan its clocks on these figures:
+
+==========  =====================  =====================
+Clock       ss_100C_1v60           ff_n40C_1v95
+==========  =====================  =====================
+clk_core    3.125 to 3.465 ns      1.177 to 1.290 ns
+pclk        0.969 to 1.005 ns      0.374 to 0.390 ns
+==========  =====================  =====================
+
+By group at the slow corner: sample inputs 3.125 to 3.288 ns, soft-decision
+inputs 3.167 to 3.394 ns, soft-decision outputs 3.163 to 3.268 ns, bin outputs
+3.279 to 3.321 ns, scan inputs 3.145 to 3.465 ns. The free registers lie at
+2.438 to 3.755 ns (mean 3.254 ns) slow and 0.925 to 1.426 ns (mean 1.241 ns)
+fast, in 6 to 9 clock cells. Sign-off's port skew on that base is 0.196 ns.
+ECO 1 changes no clock net's pins; ECO 2 hangs its nine flip-flops on four
+existing leaves (specification, *ECO 2*). The release 1.0 figures above are
+kept for comparison only. On run r3c's routed base (an earlier state of the
+release 1.1 flow, sign-off's own parasitics), clk_core reached its port
+registers at a mean of 1.88 ns at tt_025C_1v80.
 
 Hold each reset for at least 160 ns in functional mode. After ``rst_core_n`` rises,
 samples are accepted from the second ``clk_core`` edge after the first one that

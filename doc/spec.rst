@@ -519,12 +519,26 @@ read-data bit. ``u_fft/out_saturated`` joins the leaf of
 ``u_fft/out_index[5]`` (25 um away) and scan chain 2; the four
 ``saturation_flags`` join the leaf and reset net of ``u_regfile/live_frames``
 (98 um) and chain 1; ``reg_rdata[11:8]`` join the gated access clock's leaf of
-``reg_rdata[0]`` (105 um) and chain 1. No clock buffer is added. The FFT's
+``reg_rdata[0]`` (105 um) and chain 1 (these leaves are release 1.0's: see
+below for release 1.1's rule). No clock buffer is added. The FFT's
 element flag and its tags reach the register file over 1.0 to 1.5 mm, so
 those nets get two or three repeaters each (22 in all). 27 of the 67 placed
 cells sit outside the boxes. The 70 existing cells that the status box's cells
 connect to lie at most 352 um and on average 131 um outside it. The 27 that the
 FFT-output box's cells connect to lie inside it.
+
+In release 1.1 a new flop's clock pin no longer takes the nearest start
+flop's leaf. It weighs the leaves of the start flops on its signal within
+100 um (the nearest one's distance when none is that close), tries itself on
+each, and stays on the one whose worst input pin slew at the slow corner on
+placement parasitics is the lowest; the flops join one after another. Its
+reset pin takes the nearest start flop's reset net as before. On run r6's
+base the element flag took ``clknet_leaf_94`` (36 um; the nearest flop's
+leaf 95 already drove 30 registers), the status flags went two and two to
+leaves 36 and 37, and ``reg_rdata[11:8]`` stayed on the access clock's leaf
+of ``reg_rdata[7]``. The nearest-flop rule had put the element flag on leaf 95
+and all four status flags on leaf 37, and sign-off then failed 31 clock pins
+at up to 155.3 ps against 150 (run r5c, *Clock tree*).
 
 The clk_core chains are 776 cells each on the base and after ECO 1, and 776,
 784, 777, 776, 776, 776 and 776 after ECO 2 (1.0% apart); chain 7 keeps its 75
@@ -900,10 +914,21 @@ register clock pins at up to 455 ps at the typical corner: leaf nets that also
 carried the long wires to SRAM clock buffers, and one port delay buffer taken
 as the leaf of an SRAM pin 539 um away. The tree's ordinary leaves reach 0.144
 to 0.146 ns there, because the level above the leaves drives 10 to 20 leaf
-buffers over up to 800 x 500 um at 0.39 to 0.56 ns of slew. So the clock slew
-holds only about 4 ps to the limit; the checks use the limit itself, which the
-slow extraction makes conservative. A deeper level there would add margin and
+buffers over up to 800 x 500 um at 0.39 to 0.56 ns of slew, and the fullest
+leaves drive 30 registers. So the clock slew holds only about 5 ps to the
+limit (sign-off read 144.8 ps on the bases of runs r5c and r6); the checks use
+the limit itself, which the slow extraction makes conservative. Trials with
+smaller sink clusters (24, 20 and 16 sinks) made the worst pin slower, not
+faster (record of runs r5c to r7). A deeper level there would add margin and
 insertion delay; it is open.
+
+With so little margin, a revision can take a leaf over the limit. The
+incremental detailed route of ECO 1 moved the wires of one full leaf beside
+its new cells (65.8 to 74.6 fF) without touching its pins, and sign-off read
+149.5 ps on that revision. ECO 2 first hung its flags on the nearest start
+flop's leaf, and sign-off failed 31 pins at 155.3 ps (run r5c). ECO 2 now
+weighs the leaves of its signal within 100 um of each new flop and takes the
+one with the lowest slew with the flop on it (*ECO 2*).
 
 ``make clock-report`` gives the tree's insertion delay, levels, buffers and the
 gates' branches against the free registers at both corners on the closed

@@ -56,6 +56,21 @@ r5     0c2d8d4  make signoff from an empty  +0.099 (4)   0.000   +0.008  0      
 r5b    2e613a1  closure on r5's build from  +0.099 (4)   0.000   +0.067  0           −      −                   −
                 the clock tree stage,
                 stage check passed
+r5c    b5bcd25  make signoff --release on   +0.098 (7)   0.000   +0.101  0           0      49,814 placed (9)   473,673 um2, 45.03%
+                r5b's build: base and ECO
+                1 fail record only, ECO 2
+                clocks (155.3 ps)
+r6     b5bcd25  make signoff from an empty  +0.098 (4)   0.000   +0.061  0           −      49,841 placed (9)   473,791 um2, 45.04%
+       8d87ec0  build, all stages and 44
+                own steps passed; commands
+                refused --release --record
+r6r    8d87ec0  --record, then --release    +0.096 (7)   0.000   +0.102  −           0      as r6               as r6
+                on r6's build: SIGNOFF
+                PASS, release 1.1
+r7     8d87ec0  make signoff from an empty  +0.214 (4)   0.000   +0.101  0           −      −                   −
+                build, stopped in the
+                closure (clock slew check
+                0.151 ns)
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -75,11 +90,11 @@ layout scripts are those of that commit. Runs r1 and r2 build and sign off the
 base, ECO 1 and ECO 2; their row gives the base's figures, and the record gives
 each revision's. (8) Global route after its repair, on parasitics
 estimated from the global route. The run stopped before any extraction.
-(9) Sign-off's placed cells, taps and diodes included.
+(9) Sign-off's placed cells: no fill, decap or tap cells, antenna diodes included (this note said taps were included until run r6r; sign-off's own definition excludes them).
 
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b). From run c1 on, timing is at both corners with propagated clocks. From
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r and r7). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.
