@@ -249,7 +249,8 @@ record runs. ``record`` passed in each release run (16 or 17 items).
 pins) and ``clocks`` passed in all three. ECO 2's worst setup path is
 ``u_fft/u_butterfly5/delayed_im[2]`` to ``u_fft/out_q[1]`` at ss_100C_1v60 in
 the functional mode (+0.023 ns); the base's worst there is +0.096 ns. The
-figures are written to ``runs/signoff.csv`` from these record runs.
+figures are written to ``runs/signoff.csv`` from these record runs. The check lines and
+verdicts of the three release runs are in ``r6r_signoff.txt``.
 
 Run r7: clean clone of 8d87ec0
 ------------------------------
