@@ -182,11 +182,12 @@ $(FLOW_DIR)/3_place_dp.odb: $(STAMPS)/3_place_dp.sha256
 
 # Clock trees and timing repair at both corners
 # The tree's clock slew is checked at the typical corner on placement
-# parasitics; a miss removes the database and fails the make.
+# parasitics at 0.135 ns, 10% under sign-off's limit; a miss removes the
+# database and fails the make.
 $(eval $(call stamp,4_cts,$(FLOW_DIR)/3_place_dp.odb flow/cts.tcl flow/balance_gates.tcl flow/port_clocks.tcl flow/corners.tcl flow/legalize.tcl flow/clock_slew_check.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS)))
 $(FLOW_DIR)/4_cts.odb: $(STAMPS)/4_cts.sha256
 	$(call run_stage,cts)
-	@CHECK_DB=$@ CHECK_SPEF=placement $(OPENROAD) flow/clock_slew_check.tcl > $(LOGS)/cts_clock_slew.log 2>&1; \
+	@CHECK_DB=$@ CHECK_SPEF=placement CHECK_CLOCK_SLEW=0.135 $(OPENROAD) flow/clock_slew_check.tcl > $(LOGS)/cts_clock_slew.log 2>&1; \
 	status=$$?; grep '^clock_slew_check:' $(LOGS)/cts_clock_slew.log | head -n 8; \
 	[ $$status -eq 0 ] || { mv $@ $(FLOW_DIR)/4_cts_failed.odb; echo "cts: FAILED, clock slew over the margin"; exit 1; }
 

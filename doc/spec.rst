@@ -902,10 +902,11 @@ registers                            each corner (aligned to 0.25 ns at the
                                      clock-tree stage)
 SRAM read-capture lead               at least 0.05 ns at each corner
 Clock slew at register clock pins    at most 150 ps at the typical corner
-                                     (sign-off's limit); checked at the
-                                     clock-tree stage on placement parasitics
-                                     and at the closure on the slow
-                                     extraction, both with the typical views
+                                     (sign-off's limit); checked at 135 ps at
+                                     the clock-tree stage on placement
+                                     parasitics and at 150 ps at the closure
+                                     on the slow extraction, both with the
+                                     typical views
 Hold                                 met at both corners after repair
 ===================================  ===========================================
 
@@ -919,8 +920,21 @@ leaves drive 30 registers. So the clock slew holds only about 5 ps to the
 limit (sign-off read 144.8 ps on the bases of runs r5c and r6); the checks use
 the limit itself, which the slow extraction makes conservative. Trials with
 smaller sink clusters (24, 20 and 16 sinks) made the worst pin slower, not
-faster (record of runs r5c to r7). A deeper level there would add margin and
-insertion delay; it is open.
+faster (record of runs r5c to r7). A clean rebuild of that flow (run r7)
+stopped in the closure at 0.151 ns.
+
+After run r6r the clock-tree stage splits the slowest leaves: each
+leaf whose worst sink is over 0.19 ns at the slow corner on placement
+parasitics gets a twin on its own input net, and the two take the halves of
+its sinks across the leaf's longer side, each placed at its half's centre. On
+run r6's placement this split 12 leaves and took the worst clock pin from
+0.146 to 0.126 ns at the typical corner; the stage's check now holds 135 ps,
+10% under the limit. That build went no further than the clock-tree stage
+(worst setup slack +0.073 ns and hold +0.048 ns after the stage's repair,
+against +0.372 and +0.050 ns without the split). Its global route had no
+overflow, and after the stage's repair worst setup +0.016 ns and hold
++0.031 ns (run r6: +0.008 and +0.031 ns). Detailed routing, closure and
+sign-off with the split are still to run.
 
 With so little margin, a revision can take a leaf over the limit. The
 incremental detailed route of ECO 1 moved the wires of one full leaf beside

@@ -6,12 +6,12 @@
 # CHECK_SPEF (the slow corner's extraction, whose wires are the most
 # resistive) or, when CHECK_SPEF is "placement", placement parasitics. It
 # fails when a clock pin is over CHECK_CLOCK_SLEW ns, by default the limit
-# itself. The tree's slowest ordinary leaves sit at 0.144 to 0.146 ns (this
-# check on placement parasitics of a trial on run r4's placement; sign-off
-# read 0.1443 ns on run r3's routed base), so no margin of 10% fits without
-# a deeper tree (an open item). On run r3's closed base with its slow
-# extraction this check failed 229 pins, sign-off 230. CHECK_CLOCK_SLEW set
-# low is the self-test.
+# itself. The clock tree stage checks at 0.135 ns (10% under the limit) on
+# placement parasitics, since its slowest leaves are split; the closure
+# checks at the limit on the slow extraction, which reads 5 to 10 ps above
+# sign-off (run r6: 0.150 ns where sign-off read 144.8 ps). On run r3's
+# closed base with its slow extraction this check failed 229 pins, sign-off
+# 230. CHECK_CLOCK_SLEW set low is the self-test.
 read_db $::env(CHECK_DB)
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 read_liberty $::env(SRAM_FLOW_LIB)

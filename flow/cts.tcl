@@ -533,6 +533,83 @@ puts "cts: $delay_count SRAM clock delay buffers"
 # Legalize the SRAM clock buffers
 legalize
 
+# Split the slowest leaves
+# The tree builder fills its leaves to 30 sinks, and the level above drives
+# 10 to 20 leaves at 0.39 to 0.56 ns of slew, so the fullest leaves reached
+# 0.144 to 0.150 ns at the typical corner against sign-off's 150 ps. A
+# clean rebuild of release 1.1's flow (run r7) then stopped in the closure at
+# 0.151 ns, and ECO 1's incremental route took one full leaf to 149.5 ps at
+# sign-off. Smaller sink clusters made the worst pin slower (0.160 to
+# 0.312 ns), so the tree builder's clusters stay. Each leaf whose worst sink
+# is over 0.19 ns at the slow corner on placement parasitics gets a twin on
+# its own input net, placed at the centre of the half of its sinks that it
+# takes (split across the leaf's longer side); the leaf moves to the centre
+# of the other half. On run r6's placement this split 12 leaves and took the
+# clock slew check from 0.146 to 0.126 ns at the typical corner.
+proc leaf_worst_slew {net} {
+  set worst 0.0
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    set pin [get_pins "[[$term getInst] getName]/[[$term getMTerm] getName]"]
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {[string is double -strict $value] && $value > $worst} { set worst $value }
+    }
+  }
+  return $worst
+}
+estimate_parasitics -placement
+set split_limit 0.19
+set slews {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_* [$inst getName]]} continue
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} continue
+  lappend slews [list [leaf_worst_slew $net] $inst]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+puts "cts: slowest leaves at the slow corner: [lmap item [lrange $slews 0 19] {format %.3f [lindex $item 0]}]"
+set split_count 0
+foreach item $slews {
+  lassign $item slew inst
+  if {$slew <= $split_limit} break
+  set net [[$inst findITerm X] getNet]
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {[$term getIoType] ne "INPUT"} continue
+    lassign [[$term getInst] getLocation] x y
+    lappend sinks [list $term $x $y]
+  }
+  if {[llength $sinks] < 8} continue
+  set xs [lmap s $sinks {lindex $s 1}]; set ys [lmap s $sinks {lindex $s 2}]
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$dx >= $dy ? 1 : 2}]
+  set sinks [lsort -integer -index $index $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set clone [odb::dbInst_create $block [$inst getMaster] leaf_split_$split_count]
+  set clone_net [odb::dbNet_create $block leaf_split_${split_count}_net]
+  $clone_net setSigType CLOCK
+  [$clone findITerm A] connect [[$inst findITerm A] getNet]
+  [$clone findITerm X] connect $clone_net
+  set sx 0; set sy 0
+  foreach s [lrange $sinks $half end] {
+    lassign $s term x y
+    $term disconnect
+    $term connect $clone_net
+    incr sx $x; incr sy $y
+  }
+  set n [expr {[llength $sinks] - $half}]
+  $clone setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+  $clone setPlacementStatus PLACED
+  set sx 0; set sy 0
+  foreach s [lrange $sinks 0 [expr {$half - 1}]] { incr sx [lindex $s 1]; incr sy [lindex $s 2] }
+  $inst setLocation [expr {$sx / $half}] [expr {$sy / $half}]
+  incr split_count
+}
+puts "cts: $split_count leaves split"
+legalize
+
 # Read the constraints again
 # Port budgets now count from the mean arrival of the built tree.
 set ::clock_tree_built 1

@@ -289,6 +289,23 @@ recorded: 1,494 on r5c's base, 1,508 on r6's. So a clean rebuild passes
 ``record`` only where it places the same diodes on those nets. The cause of
 the antenna stage's difference at a fixed thread count was not found.
 
+Trial after run r6r: leaf split in the clock tree stage
+-------------------------------------------------------
+
+The clock tree stage of the head's flow (after run r6r) on run r6's placement,
+pinned to cores 0 to 7: 157 s. Before the split, the 20 slowest leaves'
+worst sinks at the slow corner on placement parasitics were 0.215 to
+0.218 ns (four), then 0.182 to 0.200 ns. Twelve leaves over 0.19 ns were
+split. The clock slew check at the typical corner read 0.126 ns at
+``u_fir/coef_word[0][8]`` CLK (without the split 0.146 ns), under the stage's
+new 0.135 ns. After the stage's repair: setup +0.073 ns, hold +0.048 ns (run
+r6's stage: +0.372 and +0.050 ns; 263 hold buffers against 257). Global route
+then (132 s): overflow 0, 3,257,145 um, and after its repair setup +0.016 ns
+and hold +0.031 ns (run r6: +0.008 and +0.031 ns); the clock slew check on
+that database with placement parasitics still read 0.126 ns. Detailed
+routing was started and had not ended when the session's runs stopped; no
+figure past global routing exists.
+
 What was not run
 ----------------
 
@@ -300,4 +317,5 @@ What was not run
 - Sign-off on run r7's base: its closure failed, so no figure of r7 past the
   closure exists.
 - The tree's clock slew margin: about 5 ps on the base at sign-off, 1.0 ps on
-  ECO 1 and 1.5 ps on ECO 2 in run r6r; trials above, none kept.
+  ECO 1 and 1.5 ps on ECO 2 in run r6r. The leaf split (above) is in the
+  head's flow and has run only to global routing.

@@ -57,6 +57,15 @@ unchanged. The flow of commit 8d87ec0 is release 1.1's, and the specification's
 - ECO 2 hangs each new flop on the leaf of its signal within 100 um that has
   the lowest clock slew with the flop on it (`flow/eco2.tcl`, commit 8d87ec0)
 
+The flow at the head differs from the signed-off build in one stage: after
+run r6r the clock tree stage splits its slowest leaves (every leaf over
+0.19 ns at the slow corner gets a twin on its own input net) and checks clock
+slew at 135 ps, 10% under the limit. On run r6's placement that split 12
+leaves and took the worst clock pin from 0.146 to 0.126 ns at the typical
+corner, and its global route had no overflow (setup +0.016 ns, hold
++0.031 ns after the stage's repair); no run has taken it past global routing
+yet (specification, *Clock tree*). Run r6r's figures below are those of the flow of commit 8d87ec0.
+
 Signed off: run r6r, `signoff run signoff/NAME.toml --release` on the build of
 run r6 for each revision, after a run of its own with `--record` wrote the
 figures to `runs/signoff.csv` (record `runs/r6_release.rst`):
@@ -172,11 +181,13 @@ Open items:
   r5c) to 1,508 (run r6) between builds; release 1.0's rebuild failed `record`
   at 1,518 against 1,514. A rebuild that places other diodes on the reset
   nets can fail `record` although nothing else changed.
-- The clock tree has no slew margin for a rebuild: run r7, a clean build of
+- The clock tree had no slew margin for a rebuild: run r7, a clean build of
   the signed-off flow, stopped in the closure at 0.151 ns on the clock slew
   check (slow extraction, typical views; the flow's check is 5 to 10 ps more
-  pessimistic than sign-off). Margin in the tree, not a milder check, is the
-  fix; it is the first step before the clean release run.
+  pessimistic than sign-off). The head's leaf split (above) gives the tree
+  stage 0.126 ns against 0.135; it has not yet run through routing, the
+  closure or sign-off, which is the next step, then the record and the clean
+  release run.
 - Clock slew at the typical corner holds about 5 ps to sign-off's 150 ps on
   the base (144.8 ps in run r6r), 1.0 ps on ECO 1 (149.0 ps: its incremental
   route moved a full leaf's wires) and 1.5 ps on ECO 2 (148.5 ps). The level above the
@@ -184,7 +195,8 @@ Open items:
   0.56 ns of slew, and the fullest leaves drive 30 registers. Cloning that
   level's buffers for far leaves (a trial) cut the worst pin by 2 ps and raised
   the mean insertion delay from 3.67 to 5.13 ns; smaller sink clusters (24, 20
-  and 16 sinks) made the worst pin slower (0.160 to 0.312 ns). Not kept.
+  and 16 sinks) made the worst pin slower (0.160 to 0.312 ns). Not kept. The
+  third attempt, splitting the slowest leaves, is in the head's flow (above).
 - The SRAM read-capture lead holds 0.003 ns over its 0.05 ns requirement at
   `u_hist0` port 1 at the fast corner (run r6, own check, estimate on the
   macro's typical view).
