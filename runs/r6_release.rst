@@ -289,10 +289,10 @@ recorded: 1,494 on r5c's base, 1,508 on r6's. So a clean rebuild passes
 ``record`` only where it places the same diodes on those nets. The cause of
 the antenna stage's difference at a fixed thread count was not found.
 
-Trial after run r6r: leaf split in the clock tree stage
--------------------------------------------------------
+Trial t8 after run r6r: leaf split in the clock tree stage
+----------------------------------------------------------
 
-The clock tree stage of the head's flow (after run r6r) on run r6's placement,
+The clock tree stage of commit efe70fd on run r6's placement,
 pinned to cores 0 to 7: 157 s. Before the split, the 20 slowest leaves'
 worst sinks at the slow corner on placement parasitics were 0.215 to
 0.218 ns (four), then 0.182 to 0.200 ns. Twelve leaves over 0.19 ns were
