@@ -158,8 +158,9 @@ a clean checkout of the record's commit has not run (see *Release 1.1*).
 Release 1.0's records are `runs/e1_closure.rst`, `runs/eco_revisions.rst` and
 `runs/r1_release.rst`.
 
-CI (`make test` through `.ci/run`) took 979 s from a clean clone of commit
-b5bcd25 with an empty HOME, 8 of 8 steps passing (940 s at 0c2d8d4); the flow
+CI (`make test` through `.ci/run`) took 13 min 55 s from a clean clone of
+commit 70fb639 with an empty HOME, 8 of 8 steps passing (979 s at b5bcd25);
+later commits change the clock tree stage and documents only; the flow
 lane through global placement is most of it. CI runs the floorplan check (with
 the ECO box rules), the corridor track check and their self-tests on the
 placed database.
