@@ -64,7 +64,8 @@ slew at 135 ps, 10% under the limit. On run r6's placement that split 12
 leaves and took the worst clock pin from 0.146 to 0.126 ns at the typical
 corner, and its global route had no overflow (setup +0.016 ns, hold
 +0.031 ns after the stage's repair); no run has taken it past global routing
-yet (specification, *Clock tree*). Run r6r's figures below are those of the flow of commit 8d87ec0.
+yet (specification, *Clock tree*). Run r6r's figures below are those of the
+flow of commit 8d87ec0.
 
 Signed off: run r6r, `signoff run signoff/NAME.toml --release` on the build of
 run r6 for each revision, after a run of its own with `--record` wrote the
@@ -266,7 +267,7 @@ results kept (for example `ln -s /var/cache/salp-pfb/build build`).
 | `make synth` | ORFS synthesis into `build/flow/1_synth.v` |
 | `make floorplan` | scan replacement, outline, macros, pins, corridor and keep-outs, power grid and taps |
 | `make place` | global placement with the ECO boxes, scan stitching, buffering, the soft-decision leg's repeater columns and met1 obstructions, and detailed placement, with the placed timing report |
-| `make cts` | clock trees with the clock gates hung at a matching depth, port registers aligned to the mean, SRAM clocks behind their readers (through a feed buffer beside the leaf when far), timing repair at both corners, then the clock slew check at the typical corner, which fails the make on a clock pin over 150 ps |
+| `make cts` | clock trees with the clock gates hung at a matching depth, port registers aligned to the mean, SRAM clocks behind their readers (through a feed buffer beside the leaf when far), the slowest leaves split in two, timing repair at both corners, then the clock slew check at the typical corner on placement parasitics, which fails the make on a clock pin over 135 ps |
 | `make groute`, `make route` | global routing with repair, then detailed routing and antenna repair at 85% of the rule; the antenna stage fails if a net stays over the rule |
 | `make closure` | closure on the routed database in two passes (a third only when the stage check fails): extraction at both corners, slew, capacitance, setup and hold repair to their margins on the extracted parasitics, incremental routing and antenna repair of the changed nets, a check that each connects every pin, and the stage check at both corners with the clock slew check at the typical corner, which fail the make on a missed margin |
 | `make closure-check-self-test` | the stage check with every limit tightened and the diodes taken off in memory; passes only if the check fails on all five figures |
