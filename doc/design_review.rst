@@ -311,7 +311,7 @@ a clean checkout of the recorded commit is still open (row S6).
      - high
      - The same probe failed ``clocks``: 230 register clock pins at up to 455 ps at the typical corner (limit 150 ps). Leaf nets also carried the long wires (up to 950 um) to the SRAM clock buffers beside the macro pins, and one port register's clkbuf_2 delay buffer was taken as the leaf for ``u_coef0``'s clk0, 539 um away. No flow step looked at the typical corner.
      - A feed buffer beside the leaf drives each SRAM clock wire longer than 150 um, delay buffers are never leaves, and ``flow/clock_slew_check.tcl`` fails the clock-tree stage (placement parasitics) and the closure (slow extraction) on a clock pin over 150 ps at the typical corner, with ``make clock-slew-check-self-test``. The tree's ordinary leaves stay at 0.144 to 0.146 ns, so the margin is about 4 ps (open, *Clock tree*). After run r6r the tree stage splits every leaf over 0.19 ns at the slow corner and checks at 135 ps.
-     - Run r5b: the clock tree stage's check read 0.146 ns on placement parasitics and the closure's 0.150 ns on the slow extraction, none over. Sign-off's ``clocks`` passed on the bases of runs r5c (144.8 ps) and r6r (144.8 ps); for the revisions see row S5. Run r7 (clean rebuild) stopped in the closure at 0.151 ns. The leaf split on run r6's placement: 12 leaves, 0.146 to 0.126 ns at the tree stage; not yet routed or signed off. The margin is open.
+     - Run r5b: the clock tree stage's check read 0.146 ns on placement parasitics and the closure's 0.150 ns on the slow extraction, none over. Sign-off's ``clocks`` passed on the bases of runs r5c (144.8 ps) and r6r (144.8 ps); for the revisions see row S5. Run r7 (clean rebuild) stopped in the closure at 0.151 ns. The leaf split on run r6's placement (trial t8): 12 leaves, 0.146 to 0.126 ns at the tree stage, global route overflow 0, detailed route 0 violations; not yet closed or signed off. The margin is open.
    * - S3
      - high
      - Run r4 (clean clone of commit 0599e41, empty build folder) failed the antenna stage: the third of three diode rounds still added 67 diodes, and its route left ``clknet_leaf_137_clk_core_root`` at a met3 side-area ratio of 2,184 against 400 at ``u_reorder_buffer/read1_valid`` CLK, which neither the jumper round nor upsizing repaired. A fourth round on that database put one diode at the pin (probe).

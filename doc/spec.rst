@@ -933,8 +933,9 @@ run r6's placement this split 12 leaves and took the worst clock pin from
 (worst setup slack +0.073 ns and hold +0.048 ns after the stage's repair,
 against +0.372 and +0.050 ns without the split). Its global route had no
 overflow, and after the stage's repair worst setup +0.016 ns and hold
-+0.031 ns (run r6: +0.008 and +0.031 ns). Detailed routing, closure and
-sign-off with the split are still to run.
++0.031 ns (run r6: +0.008 and +0.031 ns), and its detailed route ended at 0
+violations. The antenna stage, closure and sign-off with the split are still
+to run.
 
 With so little margin, a revision can take a leaf over the limit. The
 incremental detailed route of ECO 1 moved the wires of one full leaf beside

@@ -302,9 +302,10 @@ new 0.135 ns. After the stage's repair: setup +0.073 ns, hold +0.048 ns (run
 r6's stage: +0.372 and +0.050 ns; 263 hold buffers against 257). Global route
 then (132 s): overflow 0, 3,257,145 um, and after its repair setup +0.016 ns
 and hold +0.031 ns (run r6: +0.008 and +0.031 ns); the clock slew check on
-that database with placement parasitics still read 0.126 ns. Detailed
-routing was started and had not ended when the session's runs stopped; no
-figure past global routing exists.
+that database with placement parasitics still read 0.126 ns. Detailed route
+(1,195 s): 0 violations, 2,509,344 um (run r6: 2,523,497 um). The antenna
+stage was started and had not ended when the session's runs stopped; no
+figure past the detailed route exists.
 
 What was not run
 ----------------
@@ -318,4 +319,4 @@ What was not run
   closure exists.
 - The tree's clock slew margin: about 5 ps on the base at sign-off, 1.0 ps on
   ECO 1 and 1.5 ps on ECO 2 in run r6r. The leaf split (above) is in the
-  head's flow and has run only to global routing.
+  head's flow and has run only to the detailed route.

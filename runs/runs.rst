@@ -71,8 +71,8 @@ r7     8d87ec0  make signoff from an empty  +0.214 (4)   0.000   +0.101  0      
                 build, stopped in the
                 closure (clock slew check
                 0.151 ns)
-t8     efe70fd  clock tree with leaf split  +0.016 (8)   0.000   +0.031  0           −      −                   −
-                and global route on r6's
+t8     efe70fd  clock tree with leaf split  +0.016 (8)   0.000   +0.031  0           0      −                   −
+                to detailed route on r6's
                 placement (trial)
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 

@@ -63,8 +63,8 @@ run r6r the clock tree stage splits its slowest leaves (every leaf over
 slew at 135 ps, 10% under the limit. On run r6's placement that split 12
 leaves and took the worst clock pin from 0.146 to 0.126 ns at the typical
 corner, and its global route had no overflow (setup +0.016 ns, hold
-+0.031 ns after the stage's repair); no run has taken it past global routing
-yet (specification, *Clock tree*). Run r6r's figures below are those of the
++0.031 ns after the stage's repair), and its detailed route ended at 0
+violations; no run has taken it further yet (specification, *Clock tree*). Run r6r's figures below are those of the
 flow of commit 8d87ec0.
 
 Signed off: run r6r, `signoff run signoff/NAME.toml --release` on the build of
@@ -187,8 +187,9 @@ Open items:
   the signed-off flow, stopped in the closure at 0.151 ns on the clock slew
   check (slow extraction, typical views; the flow's check is 5 to 10 ps more
   pessimistic than sign-off). The head's leaf split (above) gives the tree
-  stage 0.126 ns against 0.135; it has not yet run through routing, the
-  closure or sign-off, which is the next step, then the record and the clean
+  stage 0.126 ns against 0.135; it has run to the detailed route (0
+  violations) but not through the antenna stage, the closure or sign-off,
+  which is the next step, then the record and the clean
   release run.
 - Clock slew at the typical corner holds about 5 ps to sign-off's 150 ps on
   the base (144.8 ps in run r6r), 1.0 ps on ECO 1 (149.0 ps: its incremental
