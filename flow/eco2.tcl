@@ -3,6 +3,7 @@
 read_db $::env(ECO_START_DB)
 source flow/corners.tcl
 source flow/detail_route_retry.tcl
+source flow/eco_antenna.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
@@ -1161,49 +1162,9 @@ foreach inst [dict values $flops] {
 # Route the changed nets
 detailed_route_retry $eco_dir/eco2_drc.rpt $eco_dir/eco2_route.log
 
-# Repair the antennas of the changed nets
-# repair_antennas takes every routed net, and in the first revision on the
-# d3 base it gave 94 diodes to the five base nets that carry the base's own
-# antenna misses. The nets that the change leaves alone are
-# marked special for the call, since it skips special nets, and are cleared
-# again afterwards.
-proc diode_count {} {
-  set count 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} { incr count }
-  }
-  return $count
-}
-proc repair_changed_antennas {pins_before} {
-  set changed {}
-  foreach name [changed_nets $pins_before] { dict set changed $name 1 }
-  set marked {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && ![dict exists $changed [$net getName]]} {
-      $net setSpecial
-      lappend marked $net
-    }
-  }
-  set diodes [diode_count]
-  repair_antennas_held -iterations 1 -ratio_margin 0 -allow_congestion
-  foreach net $marked { $net clearSpecial }
-  return [expr {[diode_count] - $diodes}]
-}
-for {set round 1} {$round <= 3} {incr round} {
-  set added [repair_changed_antennas $pins_before]
-  puts "eco2: antenna round $round added $added diodes"
-  if {$added == 0} break
-  detailed_route_retry $eco_dir/eco2_antenna_drc.rpt $eco_dir/eco2_route.log
-}
-check_antennas -report_file $eco_dir/eco2_antenna.rpt
-set report [open $eco_dir/eco2_antenna.rpt]
-set violating [regexp -all -inline -line {^Net: (\S+)} [read $report]]
-close $report
-set still {}
-foreach name [changed_nets $pins_before] {
-  if {[lsearch -exact $violating "Net: $name"] >= 0} { lappend still $name }
-}
-puts "eco2: [llength $still] changed nets over the antenna rule: $still"
+# Repair the antennas of the changed nets and of every net that the route
+# left over the rule (flow/eco_antenna.tcl)
+eco_repair_antennas eco2 [changed_nets $pins_before] $eco_dir 15
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
