@@ -210,8 +210,10 @@ signoff`` in a clean clone of commit 6c95ea3 with an empty build folder. It
 stopped in the antenna stage. Runs r3c, r4, r5 and r5b went on towards
 sign-off (record of runs r3c to r5b), and rows S1 to S4 are the faults that
 they found. Runs r5c, r6 and r6r (record of runs r5c to r7) found rows S5 to
-S7 and signed off all three revisions on run r6's build; the release run from
-a clean checkout of the recorded commit is still open (row S6).
+S7 and signed off all three revisions on run r6's build. The clean release
+run r9 (record of runs r6x to r9c) signed off the base and found row S8 on
+ECO 1; the release run from a clean checkout of the commit with that fix is
+still open (row S6).
 
 .. list-table::
    :header-rows: 1
@@ -311,7 +313,7 @@ a clean checkout of the recorded commit is still open (row S6).
      - high
      - The same probe failed ``clocks``: 230 register clock pins at up to 455 ps at the typical corner (limit 150 ps). Leaf nets also carried the long wires (up to 950 um) to the SRAM clock buffers beside the macro pins, and one port register's clkbuf_2 delay buffer was taken as the leaf for ``u_coef0``'s clk0, 539 um away. No flow step looked at the typical corner.
      - A feed buffer beside the leaf drives each SRAM clock wire longer than 150 um, delay buffers are never leaves, and ``flow/clock_slew_check.tcl`` fails the clock-tree stage (placement parasitics) and the closure (slow extraction) on a clock pin over 150 ps at the typical corner, with ``make clock-slew-check-self-test``. The tree's ordinary leaves stay at 0.144 to 0.146 ns, so the margin is about 4 ps (open, *Clock tree*). After run r6r the tree stage splits every leaf over 0.19 ns at the slow corner and checks at 135 ps.
-     - Run r5b: the clock tree stage's check read 0.146 ns on placement parasitics and the closure's 0.150 ns on the slow extraction, none over. Sign-off's ``clocks`` passed on the bases of runs r5c (144.8 ps) and r6r (144.8 ps); for the revisions see row S5. Run r7 (clean rebuild) stopped in the closure at 0.151 ns. The leaf split on run r6's placement (trial t8): 12 leaves, 0.146 to 0.126 ns at the tree stage, global route overflow 0, detailed route 0 violations; not yet closed or signed off. The margin is open.
+     - Run r5b: the clock tree stage's check read 0.146 ns on placement parasitics and the closure's 0.150 ns on the slow extraction, none over. Sign-off's ``clocks`` passed on the bases of runs r5c (144.8 ps) and r6r (144.8 ps); for the revisions see row S5. Run r7 (clean rebuild) stopped in the closure at 0.151 ns. The leaf split on run r6's placement (trial t8): 12 leaves, 0.146 to 0.126 ns at the tree stage, global route overflow 0, detailed route 0 violations. Clean release run r9 with the split: tree stage 0.126 ns, closure 0.133 ns on the slow extraction, sign-off ``clocks`` 126.3 ps on the base and on ECO 1 (23.7 ps under the limit).
    * - S3
      - high
      - Run r4 (clean clone of commit 0599e41, empty build folder) failed the antenna stage: the third of three diode rounds still added 67 diodes, and its route left ``clknet_leaf_137_clk_core_root`` at a met3 side-area ratio of 2,184 against 400 at ``u_reorder_buffer/read1_valid`` CLK, which neither the jumper round nor upsizing repaired. A fourth round on that database put one diode at the pin (probe).
@@ -331,9 +333,14 @@ a clean checkout of the recorded commit is still open (row S6).
      - medium
      - Run r6 (clean clone, empty build folder, ``SIGNOFF_ARGS="--release --record" make signoff``) built everything and passed every own step, and its three sign-off commands stopped at once: ``signoff`` refuses ``--release`` with ``--record`` ("write it in a run of your own"). Runs r3, r4 and r5 were started the same way and never reached the commands.
      - The record is written by a run of its own (``--record``) and committed; the release run (``--release``) then compares with it. README and records give that order.
-     - Run r6r: the record runs passed (28, 29 and 29 checks) and wrote ``runs/signoff.csv``; the release runs on the same build then passed with ``record`` among their checks. A release run from a clean checkout of the commit that holds the record has not run (open).
+     - Run r6r: the record runs passed (28, 29 and 29 checks) and wrote ``runs/signoff.csv``; the release runs on the same build then passed with ``record`` among their checks. Run r9, from a clean checkout of the commit that holds the renewed record (7144548), passed the base with ``record``; its ECO 1 failed on row S8. Run r9c signed off both revisions, laid out with that fix, on the base of the clean run r9b. One clean run of all three revisions at a82fdfb or later is open.
    * - S7
      - medium
      - Rebuilds are not bit for bit. Runs r5b and r6 (same cores, same thread count) built the same detailed route and then different antenna diodes; run r7 on other cores differed from detailed placement on. Sign-off's ``record`` counts excepted endpoints, which include the antenna diode pins on the reset nets in scan capture, and the count moved from 1,494 (run r5c) to 1,508 (run r6). Release 1.0's rebuild failed ``record`` at 1,518 against 1,514.
-     - Not fixed. Keeping diodes off the reset nets (jumpers or buffers there), or finding the antenna stage's source of variation, would make the count repeat.
-     - Own comparison of the stage logs of runs r5b, r6 and r7 (record of runs r5c to r7). Open.
+     - The diode pins were endpoints of the reset bound only because it named no end: with ``-from`` the ports alone, every pin without a check that the reset nets reach, each antenna diode among them, became an endpoint of the exception. The bound and its hold cut now end at the registers and the clock gates (``constraints/crossings.sdc``, commit 7144548). The rebuilds still differ in their diodes; the cause of that is not found.
+     - ``signoff run --only exceptions,constrained`` with the new constraints on the builds of runs r5c and r6: both passed and both read 1,388 excepted endpoints and 35,924 timed endpoints (they had read 1,494 and 1,508). Against the old constraints the only endpoints dropped were four reset-bypass mux inputs that func's case analysis leaves without a check, and every register and clock-gate endpoint kept its bound (own diff of sign-off's endpoint lists of run r6's base at the typical corner, all three modes). The record was renewed for those two checks on run r6's build (base and ECO 1 1,388, ECO 2 1,452). The clean release runs r9 and r9b, on other diodes than r6, read 1,388 on the base and on ECO 1, and ``record`` passed on both bases (record of runs r6x to r9c).
+   * - S8
+     - high
+     - Clean release run r9 failed sign-off's ``antenna`` on ECO 1: ``clock_gate_feed_10_net`` on met3 at ``u_rotator/u_gate2/u_cell/CLK``, ratio 1,937 against 400 (run r9b the same). The net has no pin that ECO 1 changes; the revision's incremental route moved its wires. The ECO scripts repaired and checked the changed nets only, so their own ``check_antennas`` found the net and the layout went on.
+     - Each ECO antenna round takes the changed nets and every net that ``check_antennas`` names, at 85% of the rule, and the layout fails when a net is still over the rule (``flow/eco_antenna.tcl``, commit a82fdfb).
+     - The final check names the net and fails on run r9's ECO 1 database (probe). Run r9c on run r9b's base: ECO 1 put one diode on the net, 0 nets over; ``antenna`` and ``frozen`` (clock tree 0 changes) passed; ECO 2 repaired 12 nets, one of them (``hs_addr[7]``) moved by its own first round's route. ``SIGNOFF_ARGS=--release make signoff`` on that build (run r9c): SIGNOFF PASS for the base, ECO 1 and ECO 2, 44 own steps passed.

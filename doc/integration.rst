@@ -84,23 +84,26 @@ between 4.926 and 5.345 ns at the slow corner and between 1.826 and 2.017 ns
 at the fast one (own check on each revision's extraction; the release run's
 record gives the figures of its build).
 
-Release 1.1 builds a shallower tree (specification, *Clock tree*). On run r6's
-closed base (the base that sign-off passed in run r6r; own port-skew check and
-``make clock-report`` on the flow's extraction), clk_core reaches its port
-registers as follows, and the chip should plan its clocks on these figures:
+Release 1.1 builds a shallower tree (specification, *Clock tree*). On run r9's
+closed base (the clean release run, whose base sign-off passed; own port-skew
+check and ``make clock-report`` on the flow's extraction), clk_core reaches its
+port registers as follows, and the chip should plan its clocks on these
+figures:
 
 ==========  =====================  =====================
 Clock       ss_100C_1v60           ff_n40C_1v95
 ==========  =====================  =====================
-clk_core    3.125 to 3.465 ns      1.177 to 1.290 ns
-pclk        0.969 to 1.005 ns      0.374 to 0.390 ns
+clk_core    3.125 to 3.478 ns      1.184 to 1.297 ns
+pclk        0.972 to 1.008 ns      0.375 to 0.392 ns
 ==========  =====================  =====================
 
-By group at the slow corner: sample inputs 3.125 to 3.288 ns, soft-decision
-inputs 3.167 to 3.394 ns, soft-decision outputs 3.163 to 3.268 ns, bin outputs
-3.279 to 3.321 ns, scan inputs 3.145 to 3.465 ns. The free registers lie at
-2.438 to 3.755 ns (mean 3.254 ns) slow and 0.925 to 1.426 ns (mean 1.241 ns)
-fast, in 6 to 9 clock cells. Sign-off's port skew on that base is 0.196 ns.
+By group at the slow corner: sample inputs 3.128 to 3.315 ns, soft-decision
+inputs 3.145 to 3.357 ns, soft-decision outputs 3.163 to 3.336 ns, bin outputs
+3.273 to 3.325 ns, scan inputs 3.125 to 3.478 ns. The free registers lie at
+2.424 to 3.749 ns (mean 3.251 ns) slow and 0.919 to 1.420 ns (mean 1.237 ns)
+fast, in 6 to 9 clock cells. Sign-off's port skew on that base is 0.210 ns
+(run r6's base, before the leaf split: clk_core 3.125 to 3.465 ns slow, port
+skew 0.196 ns).
 ECO 1 changes no clock net's pins; ECO 2 hangs its nine flip-flops on four
 existing leaves (specification, *ECO 2*). The release 1.0 figures above are
 kept for comparison only. On run r3c's routed base (an earlier state of the

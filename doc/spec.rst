@@ -490,7 +490,14 @@ and ``make eco2``) start from the routed database of the revision below,
 remove the filler, splice in the new cells, place them in the nearest ECO
 whitespace box, legalize only the new cells with every other cell locked,
 route the changed nets again, repair their antennas, fill the rows and check
-that each changed net connects every pin. On run f1's base they gave:
+that each changed net connects every pin. The antenna rounds take the changed
+nets and every net that the route leaves over the rule, at 85% of the rule as
+the base's antenna stage does, and the layout fails when any net is still
+over the rule after them (``flow/eco_antenna.tcl``). The incremental route also
+moves wires of nets that the change leaves alone: in release run r9 it took a
+clock-gate feed net onto a met3 run at ``u_rotator/u_gate2/u_cell`` CLK (ratio
+1,937 against 400), which the earlier repair of the changed nets alone left
+for sign-off to fail. On run f1's base they gave:
 
 ===========================================  ==============  ==============
 Figure                                       ECO 1           ECO 2
@@ -934,8 +941,10 @@ run r6's placement this split 12 leaves and took the worst clock pin from
 against +0.372 and +0.050 ns without the split). Its global route had no
 overflow, and after the stage's repair worst setup +0.016 ns and hold
 +0.031 ns (run r6: +0.008 and +0.031 ns), and its detailed route ended at 0
-violations. The antenna stage, closure and sign-off with the split are still
-to run.
+violations. In the clean release run r9 (commit 7144548) the stage split 12
+leaves and its check read 0.126 ns; the closure's check read 0.133 ns on the
+slow extraction, and sign-off read 126.3 ps on the base and on ECO 1, where
+run r6r had read 144.8 and 149.0 ps.
 
 With so little margin, a revision can take a leaf over the limit. The
 incremental detailed route of ECO 1 moved the wires of one full leaf beside

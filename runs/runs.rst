@@ -74,6 +74,20 @@ r7     8d87ec0  make signoff from an empty  +0.214 (4)   0.000   +0.101  0      
 t8     efe70fd  clock tree with leaf split  +0.016 (8)   0.000   +0.031  0           0      −                   −
                 to detailed route on r6's
                 placement (trial)
+r6x    7144548  sign-off exceptions and     −            −       −       −           −      −                   −
+                constrained with --record
+                on r6's build (new reset
+                bound)
+r9     7144548  make signoff --release      +0.072 (7)   0.000   +0.099  0           0      49,784 placed (9)   474,000 um2, 45.04%
+                from an empty build: base
+                PASS, ECO 1 FAIL antenna,
+                ECO 2 stopped (own kill)
+r9b    7144548  as r9 on cores 8 to 14:     +0.072 (7)   0.000   +0.099  0           0      as r9               as r9
+                same routed base, base
+                PASS, ECO 1 FAIL antenna
+r9c    a82fdfb  ECO layouts again on r9b's  +0.072 (7)   0.000   +0.099  −           0      as r9               as r9
+                base, make signoff
+                --release (see record)
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -98,6 +112,6 @@ estimated from the global route. The run stopped before any extraction.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8). From run c1 on, timing is at both corners with propagated clocks. From
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.

@@ -8,29 +8,29 @@ carriers leave in carrier order. It is one flat sky130hd block (`salp_pfb`) at
 50 MHz clock, and a 128-bit soft-decision bus that passes from the west edge to
 the east edge through two register stages.
 
-![Cells by unit on the final database of run r6 (release 1.1), with the SRAMs, the soft-decision corridor and its four repeater columns, and the ECO boxes clear of the SRAMs](runs/r6_units.png)
+![Cells by unit on the final database of run r9 (release 1.1), with the SRAMs, the soft-decision corridor and its four repeater columns, and the ECO boxes clear of the SRAMs](runs/r9_units.png)
 
-The picture shows the standard cells of run r6's final database (release 1.1,
-the base that sign-off passed in run r6r) colored by unit, with the data flow
-from the sample port to the bin port (`make unit-image`). The global route's
-congestion map of the same run is `runs/r6_congestion.png`, and the
-corridor's signal wires by layer are in `runs/r6_corridor.png` (met3 blue)
-against release 1.0's `runs/r1_corridor.png` (met1 red). Run r3's pictures of
-an earlier release 1.1 build are `runs/r3_units.png`, `runs/r3_congestion.png`
-and `runs/r3_corridor.png`; release 1.0's are `runs/f1_units.png`,
-`runs/f1_congestion.png` and `runs/layout_routed.png`.
+The picture shows the standard cells of run r9's final database (release 1.1,
+the clean release run whose base sign-off passed) colored by unit, with the
+data flow from the sample port to the bin port (`make unit-image`). The global
+route's congestion map of the same run is `runs/r9_congestion.png`, and the
+corridor's signal wires by layer are in `runs/r9_corridor.png` (met3 blue)
+against release 1.0's `runs/r1_corridor.png` (met1 red). Run r6's pictures
+(`runs/r6_*.png`) show the build before the leaf split, run r3's
+(`runs/r3_*.png`) an earlier release 1.1 build; release 1.0's are
+`runs/f1_units.png`, `runs/f1_congestion.png` and `runs/layout_routed.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and the
 testbench and its cases are described in `doc/verification.rst`. Notes for
 placing the block in the chip are in `doc/integration.rst`.
 
-## Release 1.1 (signed off on run r6's build; the clean release run is open)
+## Release 1.1 (all three revisions signed off on a clean checkout's base; the one-run clean release is open)
 
 Release 1.1 changes the flow at each cause found in release 1.0
 (`doc/design_review.rst`, rows L1 to L7, and rows F1 to F9 of a fresh reading
 of the changed plan). The RTL stays frozen at 137ab82 and the ECO patches are
-unchanged. The flow of commit 8d87ec0 is release 1.1's, and the specification's
+unchanged. The flow of commit a82fdfb is release 1.1's, and the specification's
 *Physical plan* describes it:
 
 - clock gates off the tree's depth, port registers aligned to their clock's
@@ -49,61 +49,60 @@ unchanged. The flow of commit 8d87ec0 is release 1.1's, and the specification's
   setup and +0.1 ns hold, and a stage check at both corners that fails the make
   (`flow/closure.tcl`, `flow/closure_check.tcl`, `make closure-check-self-test`)
 - a feed buffer beside the leaf for each SRAM clock pin over 150 um from it,
+  every leaf over 0.19 ns at the slow corner split in two (commit efe70fd),
   and a clock slew check at the typical corner that fails the clock tree stage
-  and the closure at sign-off's 150 ps (`flow/clock_slew_check.tcl`,
+  at 135 ps and the closure at sign-off's 150 ps (`flow/clock_slew_check.tcl`,
   `make clock-slew-check-self-test`)
 - up to five diode rounds in the antenna stage, clock nets named apart from
   their drivers, and an extraction that fails on a net named like an instance
 - ECO 2 hangs each new flop on the leaf of its signal within 100 um that has
   the lowest clock slew with the flop on it (`flow/eco2.tcl`, commit 8d87ec0)
+- the reset bound ends at the registers and clock gates, so that the count of
+  excepted endpoints no longer follows the antenna diodes on the reset nets
+  (`constraints/crossings.sdc`, commit 7144548; review row S7)
+- the ECO layouts repair the antennas of every net that their route leaves
+  over the rule, not only of the changed nets, and fail when one stays over
+  (`flow/eco_antenna.tcl`, commit a82fdfb; review row S8)
 
-The flow at the head differs from the signed-off build in one stage: after
-run r6r the clock tree stage splits its slowest leaves (every leaf over
-0.19 ns at the slow corner gets a twin on its own input net) and checks clock
-slew at 135 ps, 10% under the limit. On run r6's placement that split 12
-leaves and took the worst clock pin from 0.146 to 0.126 ns at the typical
-corner, and its global route had no overflow (setup +0.016 ns, hold
-+0.031 ns after the stage's repair), and its detailed route ended at 0
-violations; no run has taken it further yet (specification, *Clock tree*). Run r6r's figures below are those of the
-flow of commit 8d87ec0.
+Run r9 (record `runs/r9_release.rst`) is the clean release run of commit
+7144548: a clean clone, an empty build folder and an empty HOME,
+`SIGNOFF_ARGS=--release make signoff` pinned to eight cores. The base reached
+its GDS in 1 h 50 min, every stage check passed, and all 44 own steps passed on
+the three revisions. Its sign-off commands gave:
 
-Signed off: run r6r, `signoff run signoff/NAME.toml --release` on the build of
-run r6 for each revision, after a run of its own with `--record` wrote the
-figures to `runs/signoff.csv` (record `runs/r6_release.rst`):
+- base (`signoff/salp_pfb.toml`): SIGNOFF PASS, 29 checks passed, `record`
+  among them; lock, frozen, rebuilt, levels and faults not applicable
+- ECO 1 (`signoff/salp_pfb_eco1.toml`): SIGNOFF FAIL on `antenna` alone: a
+  clock net that ECO 1's route moved without changing its pins,
+  `clock_gate_feed_10_net`, at a met3 ratio of 1,937 against 400 (review row
+  S8, fixed in a82fdfb)
+- ECO 2: no verdict; the command was stopped after its `lvs` when run r9b was
+  stopped, since the two runs shared one process group
 
-- base (`signoff/salp_pfb.toml`): SIGNOFF PASS, 29 checks passed, lock,
-  frozen, rebuilt, levels and faults not applicable
-- ECO 1 (`signoff/salp_pfb_eco1.toml`): SIGNOFF PASS, 30 checks passed, lock,
-  rebuilt, levels and faults not applicable, 104 cells added
-- ECO 2 (`signoff/salp_pfb_eco2.toml`): SIGNOFF PASS, 30 checks passed, lock,
-  rebuilt, levels and faults not applicable, 55 cells added
+Run r9b, the same make in a second clean clone on seven other cores beside
+r9, built the same routed base (the DEFs differ only in the order of the
+corridor groups' members) and the same base verdict, and failed ECO 1 on the
+same net. Run r9c laid out ECO 1 and ECO 2 again on r9b's base with the fix of
+a82fdfb and ran `SIGNOFF_ARGS=--release make signoff` there:
 
-Run r6 built all three from an empty build folder in a clean clone of
-b5bcd25 with an empty HOME (`SIGNOFF_ARGS="--release --record" make
-signoff`, pinned to eight cores), and the clone was moved to 8d87ec0 while
-ECO 2's synthesis ran, so that ECO 2's layout ran the new clock-pin rule;
-8d87ec0 changes no other stage input. Every stage passed its own check, and
-all 44 own steps passed on the three revisions, the hand-off views of each
-(routed database, GDS, LEF abstract, netlists, Liberty and SPEF per corner,
-SDC per mode) among them. Its three sign-off commands
-stopped at once: `signoff` does not take `--release` and `--record` together
-("CI and releases compare figures with the record; write it in a run of your
-own"), which no earlier run had reached. So the record was written by a run of
-its own on the same build, and the release runs followed. `lock` is not
-applicable in a clone that has no locked copy beside it; CI's sign-off step
-checks the lock.
+- base: SIGNOFF PASS, 29 checks passed (as in r9)
+- ECO 1: SIGNOFF PASS, 30 checks passed, lock, rebuilt, levels and faults not
+  applicable; 103 cells as sign-off counts them, and one diode
+- ECO 2: SIGNOFF PASS, 30 checks passed, the same not applicable; 55 cells as
+  sign-off counts them, and 32 diodes
 
-Not yet met for release 1.1: a release run that builds from a clean checkout
-of the commit that holds this record (`SIGNOFF_ARGS=--release make signoff`
-on an empty build folder, about three and a half hours here). Run r7, a clean
-clone of 8d87ec0 built beside r6 on cores 8 to 14, stopped in the closure:
-every margin passed, but the clock slew check read 0.151 ns (33 clock pins
-over 0.150 ns at the typical corner on the slow extraction; 0.146 ns on a
-nominal extraction by hand). The tree has no margin for a rebuild that lands
-1 ps worse (open items). Such a rebuild must also reproduce the recorded
-excepted-endpoint count, which follows the diodes on the reset nets, and the
-flow is not bit for bit between runs (run r7 differed from r6 from detailed
-placement on; r6 from run r5b in the antenna stage).
+with all 44 own steps passing (47 of 47 steps with the three commands), and
+`record` passing in each.
+
+Run r6r (record `runs/r6_release.rst`) had signed off all three revisions of
+the flow of commit 8d87ec0 on run r6's build, before the leaf split.
+
+Not yet met for release 1.1: one release run that builds all three revisions
+from a clean checkout of a82fdfb or later on an empty build folder and signs
+off each (about 3 h 15 min here: base 1 h 50 min, ECO layouts 27 min, own steps
+and the three commands about an hour). The record in `runs/signoff.csv` holds
+run r6r's figures with the exception counts of run r6x, and runs r9 and r9c
+passed `record` against it.
 
 The earlier runs of the release 1.1 flow (records `runs/r3_release.rst` and
 `runs/r4_release.rst`) each stopped on a fault that the one before had not
@@ -152,64 +151,44 @@ for reference and is not a hand-off.
 
 ## Status
 
-Release 1.1's base and both ECO revisions pass sign-off under the release bars
-on the build of run r6 (run r6r), with the record written from that build
-(`runs/signoff.csv`); the flow is that of commit 8d87ec0. The release run from
-a clean checkout of the record's commit has not run (see *Release 1.1*).
-Release 1.0's records are `runs/e1_closure.rst`, `runs/eco_revisions.rst` and
+Release 1.1's base passes sign-off under the release bars from a clean
+checkout (run r9, commit 7144548), and run r9b rebuilt the same routed base on
+other cores. ECO 1 and ECO 2, laid out again by the scripts of commit a82fdfb on that base, pass sign-off under the release bars too (run r9c), so all three revisions of release 1.1 are signed off on the base of a clean checkout. The release run that builds and signs off all three
+revisions from one clean checkout is open (see *Release 1.1*). Release 1.0's
+records are `runs/e1_closure.rst`, `runs/eco_revisions.rst` and
 `runs/r1_release.rst`.
 
-CI (`make test` through `.ci/run`) took 13 min 55 s from a clean clone of
-commit 70fb639 with an empty HOME, 8 of 8 steps passing (979 s at b5bcd25);
-later commits change the clock tree stage and documents only; the flow
-lane through global placement is most of it. CI runs the floorplan check (with
-the ECO box rules), the corridor track check and their self-tests on the
-placed database.
+CI (`make test` through `.ci/run`) took 11 min 11 s from a clean clone of commit a82fdfb with an empty HOME, 8 of 8 steps passing; the flow lane through
+global placement is most of it. CI runs the floorplan check (with the ECO box
+rules), the corridor track check and their self-tests on the placed database.
 
 Open items:
 
-- The clean release run: `SIGNOFF_ARGS=--release make signoff` on an empty
-  build folder in a clean checkout of the commit that holds run r6's record.
-  `signoff` refuses `--release` with `--record`, so the record is written by
-  its own run (`SIGNOFF_ARGS=--record make signoff`, or `signoff run
-  signoff/NAME.toml --record` on a built tree) and committed first.
-- Rebuilds are not bit for bit. Run r6 and run r5b, at the same thread count
-  and cores, built the same detailed route and then different antenna diodes
-  (the antenna stage's list of tile-border pin nets differed after the first
-  round); run r7, on other cores, differed from detailed placement on. The
-  cause was not found. Sign-off's record counts excepted endpoints, which
-  include the antenna diode pins on the reset nets in scan capture (run r3c:
-  420 register pins and 57 diode pins), and the count moved from 1,494 (run
-  r5c) to 1,508 (run r6) between builds; release 1.0's rebuild failed `record`
-  at 1,518 against 1,514. A rebuild that places other diodes on the reset
-  nets can fail `record` although nothing else changed.
-- The clock tree had no slew margin for a rebuild: run r7, a clean build of
-  the signed-off flow, stopped in the closure at 0.151 ns on the clock slew
-  check (slow extraction, typical views; the flow's check is 5 to 10 ps more
-  pessimistic than sign-off). The head's leaf split (above) gives the tree
-  stage 0.126 ns against 0.135; it has run to the detailed route (0
-  violations) but not through the antenna stage, the closure or sign-off,
-  which is the next step, then the record and the clean
-  release run.
-- Clock slew at the typical corner holds about 5 ps to sign-off's 150 ps on
-  the base (144.8 ps in run r6r), 1.0 ps on ECO 1 (149.0 ps: its incremental
-  route moved a full leaf's wires) and 1.5 ps on ECO 2 (148.5 ps). The level above the
-  leaves drives 10 to 20 leaf buffers over up to 800 x 500 um at 0.39 to
-  0.56 ns of slew, and the fullest leaves drive 30 registers. Cloning that
-  level's buffers for far leaves (a trial) cut the worst pin by 2 ps and raised
-  the mean insertion delay from 3.67 to 5.13 ns; smaller sink clusters (24, 20
-  and 16 sinks) made the worst pin slower (0.160 to 0.312 ns). Not kept. The
-  third attempt, splitting the slowest leaves, is in the head's flow (above).
-- The SRAM read-capture lead holds 0.003 ns over its 0.05 ns requirement at
-  `u_hist0` port 1 at the fast corner (run r6, own check, estimate on the
+- The clean release run of all three revisions: `SIGNOFF_ARGS=--release make
+  signoff` on an empty build folder in a clean checkout of a82fdfb or later.
+  `signoff` refuses `--release` with `--record`, so a new record is written by
+  its own run (`signoff run signoff/NAME.toml --record` on a built tree) and
+  committed first.
+- Rebuilds: runs r9 and r9b, on different cores at the same thread count,
+  built the same routed base, and the excepted-endpoint count no longer
+  follows the diodes (row S7). Earlier rebuilds differed (run r7 from r6 from
+  detailed placement on, r6 from r5b in the antenna stage); their cause was not
+  found. The fence groups of `flow/detail_place.tcl` take their cells in the
+  order of their object handles, which follow memory addresses; that order
+  differed between r9 and r9b without changing the layout, and whether it
+  moved run r7 was not tested.
+- The SRAM read-capture lead holds 0.004 ns over its 0.05 ns requirement at
+  `u_hist0` port 1 at the fast corner (run r9, own check, estimate on the
   macro's typical view).
+- ECO 2 places 14 of its 55 cells (repeaters) outside the ECO boxes, up to
+  708 um from the nearest box, on the long nets to the register file.
 - The corridor rule judges the bus as a whole, so a few nets on met1 would pass
   it (review row F5). ECO box free area is not measured after placement (F6).
-- The clock tree's insertion delay is about 3.3 ns at the slow corner (run r6:
-  free registers at a mean of 3.254 ns, 6 to 9 levels), not the 3 ns first
+- The clock tree's insertion delay is about 3.3 ns at the slow corner (run r9:
+  free registers at a mean of 3.251 ns, 6 to 9 levels), not the 3 ns first
   estimated; the specification's *Clock tree* gives the account by level. The
   free registers spread over 1.32 ns, and the port registers are aligned to
-  their mean separately (3.125 to 3.465 ns).
+  their mean separately (3.125 to 3.478 ns).
 - The ECO layout targets are not in CI, which does not build the routed base.
 - Review rows E6, E8, E11, E12 and E13 keep the gaps that their last column
   lists (`doc/design_review.rst`).
@@ -224,32 +203,35 @@ Open items:
 
 ## Targets and results
 
-Release 1.1's figures, from run r6r (sign-off under the release bars on the
-build of run r6, flow of commit 8d87ec0) for each revision, and from run r6's
-own steps and stage checks. Slacks through an SRAM rest on the macro's
-typical-only Liberty view, derated at the slow and fast corners, so they are
-estimates. Release 1.0's table (run r2) is in `runs/r1_release.rst`.
+Release 1.1's figures: the base from run r9 (the clean release run of commit
+7144548: sign-off under the release bars, own steps and stage checks), ECO 1
+and ECO 2 from run r9c (their layouts by the scripts of commit a82fdfb on run
+r9b's base, which equals r9's, and sign-off under the release bars). Slacks
+through an SRAM rest on the macro's typical-only Liberty view, derated at the
+slow and fast corners, so they are estimates. Run r6r's table (flow of commit
+8d87ec0) is in `runs/r6_release.rst`, release 1.0's (run r2) in
+`runs/r1_release.rst`.
 
 | Target | Specification | Base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
-| clk_core, setup uncertainty 0.4 ns | 13.333 ns | met, worst +0.096 ns | met, +0.079 ns | met, +0.023 ns (`u_fft/u_butterfly5/delayed_im[2]` to `u_fft/out_q[1]`) |
+| clk_core, setup uncertainty 0.4 ns | 13.333 ns | met, worst +0.072 ns | met, +0.072 ns | met, +0.049 ns (`u_fft/u_butterfly5/delayed_im[2]` to `u_fft/out_q[1]`) |
 | pclk, asynchronous | 20 ns | met; crossings bounded by set_max_delay 13.333 ns, `crossings` passes | met | met |
-| Hold | 0 ns slack with 0.05 ns uncertainty | met, worst +0.102 ns | met, +0.101 ns | met, +0.097 ns |
-| Port budgets | smp 5.3, apb 8/8, bin 6.0, sdi 6.7, sdo 5.3 ns | met; clk_core port registers 3.125 to 3.465 ns slow (own check), sign-off port skew 0.196 ns | met; port skew 0.197 ns | met; port skew 0.196 ns |
-| Clock slew | at most 150 ps at tt_025C_1v80 | 144.8 ps | 149.0 ps | 148.5 ps |
-| SRAM read capture (design review R14) | clock at the SRAM at least 0.05 ns after its capture registers, both corners | met, least slack 0.003 ns (`u_hist0` port 1, fast), estimate | 0.003 ns | 0.003 ns |
+| Hold | 0 ns slack with 0.05 ns uncertainty | met, worst +0.099 ns | met, +0.099 ns | met, +0.099 ns |
+| Port budgets | smp 5.3, apb 8/8, bin 6.0, sdi 6.7, sdo 5.3 ns | met; clk_core port registers 3.125 to 3.478 ns slow (own check), sign-off port skew 0.210 ns | met; port skew 0.208 ns | met; port skew 0.208 ns |
+| Clock slew | at most 150 ps at tt_025C_1v80 | 126.3 ps | 126.3 ps | 126.3 ps |
+| SRAM read capture (design review R14) | clock at the SRAM at least 0.05 ns after its capture registers, both corners | met, least slack 0.004 ns (`u_hist0` port 1, fast), estimate | 0.004 ns | 0.004 ns |
 | Scan | full scan, 8 chains, 0 to 6 within 5% | 776 x 7 and 75; scan shift simulation passes | as base | 776, 784, 777, 776, 776, 776, 776 (1.0%) and 75; passes |
 | Soft-decision latency | exactly 2 cycles | 2 cycles in the bench and in gate-level simulation | as base | as base |
-| Corridor | 129 met3 tracks free for the bus at every cut line; 90% of the bus's horizontal wire on met3 | 293 free, 99.8% on met3 (own check) | 293, 99.8% | 293, 99.8% |
-| Outline | 2:1, 44% at the floorplan | 3151.68 x 1575.84 um, 45.04% closed | 45.05% | 45.07% |
-| Layers | signals met1 to met4, grid met4/met5 | `routing`, DRC and LVS pass, global overflow 0 | pass | passes |
+| Corridor | 129 met3 tracks free for the bus at every cut line; 90% of the bus's horizontal wire on met3 | 292 free, 99.8% on met3 (own check) | 292, 99.8% | 292, 99.8% |
+| Outline | 2:1, 44% at the floorplan | 3151.68 x 1575.84 um, 45.04% closed | 45.06% | 45.07% |
+| Layers | signals met1 to met4, grid met4/met5 | `routing`, DRC and LVS pass, global overflow 0 | pass | pass |
 | Static IR drop | 3% per rail | 0.04% (ideal supplies on the met5 pins), estimate at the SRAMs | 0.04% | 0.04% |
-| Antennas | kit rules | `antenna` passes | passes | passes |
-| Power | no limit | 118.5 mW (SRAM share estimated) | 118.6 mW | 118.6 mW |
+| Antennas | kit rules | `antenna` passes | passes (one diode on a clock-gate feed net, review row S8) | passes (32 diodes on 12 nets) |
+| Power | no limit | 118.7 mW (SRAM share estimated) | 118.7 mW | 118.8 mW |
 | Throughput | frame_cycles at most 256 | 256 | 256 | 256 |
 | Coverage | 90% of lines and branches | 100% of the counted points (twiddle table's unaddressed half excluded) | passes | passes |
-| ECO cells | at most 250 added or moved per revision | n/a | 104 added, 0 moved | 55 added (101 with 46 antenna diodes), 0 moved |
-| Size | about 39,000 cells planned, corrected to 44,800 | 44,848 after synthesis, 49,841 placed as sign-off counts them (no fill, decap or tap cells), 41,189 logic cells | 44,958 after synthesis | 45,282 after synthesis |
+| ECO cells | at most 250 added or moved per revision | n/a | 103 added as sign-off counts them (104 with the diode), 0 moved | 55 added as sign-off counts them (87 with the diodes), 0 moved |
+| Size | about 39,000 cells planned, corrected to 44,800 | 44,848 after synthesis, 49,784 placed as sign-off counts them (no fill, decap or tap cells), 41,189 logic cells | 44,958 after synthesis | 45,282 after synthesis |
 
 ## Using the repository
 
