@@ -340,7 +340,9 @@ proc capture_leaves {sram port} {
       }
     }
   }
-  return [lsort -unique $leaves]
+  # By name, not by object handle, so that a tie in arrival picks the same
+  # leaf in every run.
+  return [lmap name [lsort -unique [lmap leaf $leaves {$leaf getName}]] {[ord::get_db_block] findInst $name}]
 }
 
 # A point just outside the macro edge nearest a pin

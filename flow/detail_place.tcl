@@ -374,8 +374,13 @@ odb::dbBox_create $middle_region [$west_box xMax] [$west_box yMin] [$east_box xM
 # Fence the pipe
 foreach {region cells} [list $west_region $west_cells $east_region $east_cells $middle_region $middle_cells] {
   set group [odb::dbGroup_create $region [$region getName]]
-  foreach inst [lsort -unique $cells] {
-    $group addInst $inst
+  # Members go in by instance name: sorting the object handles ordered them
+  # by memory address, which changes between runs, and the legalizer's
+  # result follows the group's order (run r10's west-corridor input buffers
+  # input7340 and input7341 traded sites against run r9b's from identical
+  # global placement).
+  foreach name [lsort -unique [lmap inst $cells {$inst getName}]] {
+    $group addInst [$block findInst $name]
   }
   puts "detail_place: [$region getName] holds [llength [$group getInsts]] cells"
 }
