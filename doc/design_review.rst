@@ -212,8 +212,8 @@ sign-off (record of runs r3c to r5b), and rows S1 to S4 are the faults that
 they found. Runs r5c, r6 and r6r (record of runs r5c to r7) found rows S5 to
 S7 and signed off all three revisions on run r6's build. The clean release
 run r9 (record of runs r6x to r9c) signed off the base and found row S8 on
-ECO 1; the release run from a clean checkout of the commit with that fix is
-still open (row S6).
+ECO 1. Run r10 found row S9, and the clean release run r12 of the commit with
+its fix signed off all three revisions (record of runs r10 to r12r).
 
 .. list-table::
    :header-rows: 1
@@ -228,27 +228,27 @@ still open (row S6).
      - high
      - A clean rebuild of commit 5e2fd4f on another machine failed ``antenna`` (``core_rst_n`` at 450.9 against 400 on met1, ``u_apb_bridge/net4496`` at 5,422.9 against 2,778.2 on met4, ``net8160`` at 411.3 against 400), ``electrical`` (``u_coef0/u_macro/dout0[14]`` at 28.94 fF against 27.56) and ``record`` in all three revisions. The closure's second pass had reported the antenna nets and the capacitance miss, and the make went on.
      - Repairs aim at the limits less a margin and each repairing stage checks its rules after its last change and fails the make (*Closure margins and stage checks*). Nets that diodes and jumpers cannot repair get upsized gates.
-     - Antenna half: run r3a's antenna stage left no net over the rule after diode rounds at 85% and eight upsized gates. Run r3b: the closure's stage check passed at both corners (setup +0.073 ns, hold +0.091 ns slow, no slew, capacitance or antenna miss). The self-test failed on all five figures when run by hand on run r1's closed database. Sign-off's ``antenna`` and ``electrical`` passed in all three revisions in run r3c (on run r3b's base). Run r4 then failed the antenna stage on one clock net (row S3), and run r5 the closure's hold floor (row S4).
+     - Antenna half: run r3a's antenna stage left no net over the rule after diode rounds at 85% and eight upsized gates. Run r3b: the closure's stage check passed at both corners (setup +0.073 ns, hold +0.091 ns slow, no slew, capacitance or antenna miss). The self-test failed on all five figures when run by hand on run r1's closed database. Sign-off's ``antenna`` and ``electrical`` passed in all three revisions in run r3c (on run r3b's base). Run r4 then failed the antenna stage on one clock net (row S3), and run r5 the closure's hold floor (row S4). Clean release run r12 (commit 574eb34): the closure's stage check passed at both corners on the flow's extraction (slow setup +0.186 ns and hold +0.419 ns, fast hold +0.091 ns, no slew, capacitance or antenna miss), its self-test failed on all five figures as required, and sign-off's ``antenna`` and ``electrical`` passed in all three revisions.
    * - L2
      - high
      - The soft-decision bus ran 338 of its 365 mm between the stages on met1 (runs f1, r1), with 4,371 diodes on 514 pipe nets, although 263 met3 tracks were free.
      - met1 obstructions over the middle region, open only at four buf_8 repeater columns placed by detailed placement at a spacing set by the met3 antenna rule. The corridor check fails below 90% of the bus's horizontal wire on met3.
-     - The corridor check on run r3's detailed route passes with 99.8% of the bus's wire on met3 and 291 tracks free. It fails on run r1's base (7.2%), and its self-test passed in a trial on run r1's placement. Run r3c: 99.8% on met3 on the base and both ECO revisions, and the self-test failed on each as required.
+     - The corridor check on run r3's detailed route passes with 99.8% of the bus's wire on met3 and 291 tracks free. It fails on run r1's base (7.2%), and its self-test passed in a trial on run r1's placement. Run r3c: 99.8% on met3 on the base and both ECO revisions, and the self-test failed on each as required. Run r12: 99.8% on met3 and at least 293 free tracks on the base and both revisions, the self-test failing on each as required.
    * - L3
      - high
      - clk_core reached the port registers 4.92 to 5.34 ns after its pin at the slow corner, because the tree builder delayed the register tree to the gates' subtrees.
      - Gates placed among their registers, built as separate roots and hung on the register tree at a matching depth, port registers aligned to the mean (*Clock tree*).
-     - ``flow/clock_report.tcl`` on run r3's clock-tree database (placement parasitics): free registers at a mean of 3.49 ns slow and 1.42 ns fast. Run r3c (routed, sign-off's parasitics): port-register skew 0.32 ns at ss_100C_1v60 within 0.5 ns, clk_core at a mean of 3.30 ns slow and 1.25 ns fast at the port registers; ``clocks`` failed on clock slew (row S2).
+     - ``flow/clock_report.tcl`` on run r3's clock-tree database (placement parasitics): free registers at a mean of 3.49 ns slow and 1.42 ns fast. Run r3c (routed, sign-off's parasitics): port-register skew 0.32 ns at ss_100C_1v60 within 0.5 ns, clk_core at a mean of 3.30 ns slow and 1.25 ns fast at the port registers; ``clocks`` failed on clock slew (row S2). Run r12 (``make clock-report`` on the flow's extraction): free registers at a mean of 3.264 ns slow and 1.239 ns fast, 6 to 9 levels; clk_core port registers 3.124 to 3.439 ns slow; sign-off's port skew 0.163 ns and ``clocks`` passed (130.5 ps) in all three revisions.
    * - L4
      - medium
      - The STATUS box covered about half of ``u_hist2`` and the FFT-output box a fifth of ``u_map`` and ``u_phase``. ECO 2 placed 27 of its 67 cells outside the boxes.
      - Boxes sized from the ECO cell counts and found by a search for whole rows clear of every macro and halo, blockage and region, within 100 um of their registers (*ECO whitespace*).
-     - The floorplan check and its self-test (both boxes over SRAMs must fail) in CI at commit 6c95ea3. Run r3's boxes overlap no macro. Run r3c: ECO 1 placed its cells in its box; ECO 2 placed 14 repeaters outside the boxes (at most 708 um from one) and no other cell; ``frozen`` passed.
+     - The floorplan check and its self-test (both boxes over SRAMs must fail) in CI at commit 6c95ea3. Run r3's boxes overlap no macro. Run r3c: ECO 1 placed its cells in its box; ECO 2 placed 14 repeaters outside the boxes (at most 708 um from one) and no other cell; ``frozen`` passed. Run r12: the same, 14 repeaters outside at most 708 um from a box; ``frozen`` passed on both revisions.
    * - L5
      - medium
      - The antenna stage's route stopped with DRT-1231 on ``u_sample_writer/live[1]`` RESET_B in runs f1 and r1, and its retry reported 2,438 violations that the database did not hold.
      - The cause is a wire ending on a router tile border inside the pin. Such nets' wires are taken off before every incremental route, and a stopped route fails the stage instead of running again in the same session.
-     - Run r3a: the antenna stage passed, every incremental route ending at 0 violations with no DRT-1231. In run r3 it had stalled at 20 to 32 met1 shorts, because 20 diodes were placed under the corridor's met1 obstructions, which the diode rounds now keep clear (record of run r3).
+     - Run r3a: the antenna stage passed, every incremental route ending at 0 violations with no DRT-1231. In run r3 it had stalled at 20 to 32 met1 shorts, because 20 diodes were placed under the corridor's met1 obstructions, which the diode rounds now keep clear (record of run r3). Run r12: four incremental routes of the antenna stage, each ending at 0 violations, and no DRT-1231 in its log.
    * - L6
      - low
      - The integration notes listed the chip's input and output delays under the heading "Block's share".
@@ -333,14 +333,19 @@ still open (row S6).
      - medium
      - Run r6 (clean clone, empty build folder, ``SIGNOFF_ARGS="--release --record" make signoff``) built everything and passed every own step, and its three sign-off commands stopped at once: ``signoff`` refuses ``--release`` with ``--record`` ("write it in a run of your own"). Runs r3, r4 and r5 were started the same way and never reached the commands.
      - The record is written by a run of its own (``--record``) and committed; the release run (``--release``) then compares with it. README and records give that order.
-     - Run r6r: the record runs passed (28, 29 and 29 checks) and wrote ``runs/signoff.csv``; the release runs on the same build then passed with ``record`` among their checks. Run r9, from a clean checkout of the commit that holds the renewed record (7144548), passed the base with ``record``; its ECO 1 failed on row S8. Run r9c signed off both revisions, laid out with that fix, on the base of the clean run r9b. One clean run of all three revisions at a82fdfb or later is open.
+     - Run r6r: the record runs passed (28, 29 and 29 checks) and wrote ``runs/signoff.csv``; the release runs on the same build then passed with ``record`` among their checks. Run r9, from a clean checkout of the commit that holds the renewed record (7144548), passed the base with ``record``; its ECO 1 failed on row S8. Run r9c signed off both revisions, laid out with that fix, on the base of the clean run r9b. Run r12, a clean clone of commit 574eb34 on an empty build folder, passed ``record`` in all three revisions against the record of its commit, and run r12r then renewed the record on run r12b's build, whose databases equal r12's.
    * - S7
      - medium
      - Rebuilds are not bit for bit. Runs r5b and r6 (same cores, same thread count) built the same detailed route and then different antenna diodes; run r7 on other cores differed from detailed placement on. Sign-off's ``record`` counts excepted endpoints, which include the antenna diode pins on the reset nets in scan capture, and the count moved from 1,494 (run r5c) to 1,508 (run r6). Release 1.0's rebuild failed ``record`` at 1,518 against 1,514.
      - The diode pins were endpoints of the reset bound only because it named no end: with ``-from`` the ports alone, every pin without a check that the reset nets reach, each antenna diode among them, became an endpoint of the exception. The bound and its hold cut now end at the registers and the clock gates (``constraints/crossings.sdc``, commit 7144548). The rebuilds still differ in their diodes; the cause of that is not found.
-     - ``signoff run --only exceptions,constrained`` with the new constraints on the builds of runs r5c and r6: both passed and both read 1,388 excepted endpoints and 35,924 timed endpoints (they had read 1,494 and 1,508). Against the old constraints the only endpoints dropped were four reset-bypass mux inputs that func's case analysis leaves without a check, and every register and clock-gate endpoint kept its bound (own diff of sign-off's endpoint lists of run r6's base at the typical corner, all three modes). The record was renewed for those two checks on run r6's build (base and ECO 1 1,388, ECO 2 1,452). The clean release runs r9 and r9b, on other diodes than r6, read 1,388 on the base and on ECO 1, and ``record`` passed on both bases (record of runs r6x to r9c).
+     - ``signoff run --only exceptions,constrained`` with the new constraints on the builds of runs r5c and r6: both passed and both read 1,388 excepted endpoints and 35,924 timed endpoints (they had read 1,494 and 1,508). Against the old constraints the only endpoints dropped were four reset-bypass mux inputs that func's case analysis leaves without a check, and every register and clock-gate endpoint kept its bound (own diff of sign-off's endpoint lists of run r6's base at the typical corner, all three modes). The record was renewed for those two checks on run r6's build (base and ECO 1 1,388, ECO 2 1,452). The clean release runs r9 and r9b, on other diodes than r6, read 1,388 on the base and on ECO 1, and ``record`` passed on both bases (record of runs r6x to r9c). Clean release run r12, on other diodes again, read 1,388, 1,388 and 1,452 on the base, ECO 1 and ECO 2, and ``record`` passed in all three (record of runs r10 to r12r).
    * - S8
      - high
      - Clean release run r9 failed sign-off's ``antenna`` on ECO 1: ``clock_gate_feed_10_net`` on met3 at ``u_rotator/u_gate2/u_cell/CLK``, ratio 1,937 against 400 (run r9b the same). The net has no pin that ECO 1 changes; the revision's incremental route moved its wires. The ECO scripts repaired and checked the changed nets only, so their own ``check_antennas`` found the net and the layout went on.
      - Each ECO antenna round takes the changed nets and every net that ``check_antennas`` names, at 85% of the rule, and the layout fails when a net is still over the rule (``flow/eco_antenna.tcl``, commit a82fdfb).
      - The final check names the net and fails on run r9's ECO 1 database (probe). Run r9c on run r9b's base: ECO 1 put one diode on the net, 0 nets over; ``antenna`` and ``frozen`` (clock tree 0 changes) passed; ECO 2 repaired 12 nets, one of them (``hs_addr[7]``) moved by its own first round's route. ``SIGNOFF_ARGS=--release make signoff`` on that build (run r9c): SIGNOFF PASS for the base, ECO 1 and ECO 2, 44 own steps passed.
+   * - S9
+     - medium
+     - Run r10 (clean clone of commit f4bc197, run r9's machine) routed another base than runs r9, r9b and r10b from the same global placement (``3_place_gp.odb`` and ``3_place_stitch.odb`` equal byte for byte): its detailed placement gave ``input7340`` and ``input7341``, two equal west-corridor input buffers, each other's sites, and its detailed route measured 2,509,965 um against 2,509,925 um, with other diode counts in the antenna rounds. ``flow/detail_place.tcl`` added each fence group's cells in the order of ``lsort -unique`` on their object handles, whose text holds a memory address that changes between runs, and the legalizer visits a group's cells in that order. The SRAM clock step of ``flow/cts.tcl`` sorted the capture leaves the same way before taking the latest.
+     - Both lists are sorted by instance name (commit 574eb34). The flow's other sorted lists were read (every ``lsort`` in ``flow/``): they hold names or numbers, and the one list of object handles left (an SRAM port's capture clock pins in ``flow/cts.tcl``) is used only for its least lead, which does not depend on the order.
+     - Runs r11 and r11b (commit 574eb34, side by side in clean clones on the next build machine): global placement, detailed placement, clock tree, global and detailed route databases equal byte for byte, with the two buffers at r9b's sites. Runs r12 and r12b: every database from global placement to the final base, ECO 1 and ECO 2 equal byte for byte, and the GDS files equal apart from their date fields; r12's detailed route equals r11's (2,509,919 um). Whether the old machine would now give r9b's route was not tested (it was replaced); the new machine's route differs from r9's by 6 um.

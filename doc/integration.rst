@@ -84,26 +84,25 @@ between 4.926 and 5.345 ns at the slow corner and between 1.826 and 2.017 ns
 at the fast one (own check on each revision's extraction; the release run's
 record gives the figures of its build).
 
-Release 1.1 builds a shallower tree (specification, *Clock tree*). On run r9's
-closed base (the clean release run, whose base sign-off passed; own port-skew
-check and ``make clock-report`` on the flow's extraction), clk_core reaches its
-port registers as follows, and the chip should plan its clocks on these
-figures:
+Release 1.1 builds a shallower tree (specification, *Clock tree*). On run
+r12's closed base (the clean release run of release 1.1; own port-skew check
+and ``make clock-report`` on the flow's extraction), clk_core reaches its port
+registers as follows, and the chip should plan its clocks on these figures:
 
 ==========  =====================  =====================
 Clock       ss_100C_1v60           ff_n40C_1v95
 ==========  =====================  =====================
-clk_core    3.125 to 3.478 ns      1.184 to 1.297 ns
-pclk        0.972 to 1.008 ns      0.375 to 0.392 ns
+clk_core    3.124 to 3.439 ns      1.182 to 1.280 ns
+pclk        0.967 to 1.005 ns      0.373 to 0.390 ns
 ==========  =====================  =====================
 
-By group at the slow corner: sample inputs 3.128 to 3.315 ns, soft-decision
-inputs 3.145 to 3.357 ns, soft-decision outputs 3.163 to 3.336 ns, bin outputs
-3.273 to 3.325 ns, scan inputs 3.125 to 3.478 ns. The free registers lie at
-2.424 to 3.749 ns (mean 3.251 ns) slow and 0.919 to 1.420 ns (mean 1.237 ns)
-fast, in 6 to 9 clock cells. Sign-off's port skew on that base is 0.210 ns
-(run r6's base, before the leaf split: clk_core 3.125 to 3.465 ns slow, port
-skew 0.196 ns).
+By group at the slow corner: sample inputs 3.124 to 3.320 ns, soft-decision
+inputs 3.157 to 3.338 ns, soft-decision outputs 3.191 to 3.328 ns, bin outputs
+3.260 to 3.326 ns, scan inputs 3.141 to 3.439 ns. The free registers lie at
+2.438 to 3.781 ns (mean 3.264 ns) slow and 0.922 to 1.429 ns (mean 1.239 ns)
+fast, in 6 to 9 clock cells. Sign-off's port skew on that base is 0.163 ns
+(run r9's base, built by the flow of commit 7144548 on another build machine:
+clk_core 3.125 to 3.478 ns slow, port skew 0.210 ns).
 ECO 1 changes no clock net's pins; ECO 2 hangs its nine flip-flops on four
 existing leaves (specification, *ECO 2*). The release 1.0 figures above are
 kept for comparison only. On run r3c's routed base (an earlier state of the

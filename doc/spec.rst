@@ -981,6 +981,13 @@ Setup                       0 ns                  +0.05 ns            +0.02 ns
 Hold                        0 ns                  +0.1 ns             +0.05 ns
 ==========================  ====================  ==================  ==================
 
+A rebuild on one machine at a fixed thread count should give the same
+databases, and runs r11 and r11b, and r12 and r12b, did. For that, a list that
+sets the order in which a step visits cells (a fence group's members, an SRAM
+port's capture leaves) is sorted by instance name, never by object handle,
+whose text holds a memory address that changes between runs (design review,
+row S9).
+
 The figures are taken on the flow's own extraction (the kit's maximum rules at
 the slow corner, minimum at the fast one), one corner a session, with the
 flow's constraints, which leave scan_en and test_mode free so that shift and

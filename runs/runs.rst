@@ -88,6 +88,31 @@ r9b    7144548  as r9 on cores 8 to 14:     +0.072 (7)   0.000   +0.099  0      
 r9c    a82fdfb  ECO layouts again on r9b's  +0.072 (7)   0.000   +0.099  −           0      as r9               as r9
                 base, make signoff
                 --release (see record)
+r10    f4bc197  make signoff --release      +0.074 (4)   0.000   +0.101  0           −      −                   −
+                from an empty build: base
+                to GDS, ECO 1; ended by a
+                session stop
+r10b   f4bc197  as r10 on cores 8 to 14,    −            −       −       0           −      −                   −
+                ended in the closure by
+                the same stop
+r11    574eb34  make signoff --release      +0.186 (4)   0.000   +0.091  0           −      −                   −
+                from an empty build on the
+                next build machine: base
+                to GDS, ECO 1; ended by a
+                session stop
+r11b   574eb34  as r11 on cores 8 to 14:    as r11       as r11  as r11  0           −      −                   −
+                same routed base byte for
+                byte; ended by the stop
+r12    574eb34  make signoff --release      +0.186 (7)   0.000   +0.102  0           0      49,823 placed (9)   474,035 um2, 45.04%
+                from an empty build: all
+                three revisions SIGNOFF
+                PASS, release 1.1
+r12b   574eb34  as r12 on cores 8 to 14:    +0.186 (4)   0.000   +0.091  0           −      as r12              as r12
+                same databases byte for
+                byte; stopped at its
+                sign-off commands
+r12r   574eb34  --record on r12b's build,   +0.186 (7)   0.000   +0.102  −           0      as r12              as r12
+                each revision
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -112,6 +137,7 @@ estimated from the global route. The run stopped before any extraction.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c). From run c1 on, timing is at both corners with propagated clocks. From
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r12_release.rst`` (r10 to
+r12r). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.

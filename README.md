@@ -8,29 +8,30 @@ carriers leave in carrier order. It is one flat sky130hd block (`salp_pfb`) at
 50 MHz clock, and a 128-bit soft-decision bus that passes from the west edge to
 the east edge through two register stages.
 
-![Cells by unit on the final database of run r9 (release 1.1), with the SRAMs, the soft-decision corridor and its four repeater columns, and the ECO boxes clear of the SRAMs](runs/r9_units.png)
+![Cells by unit on the final database of run r12 (release 1.1), with the SRAMs, the soft-decision corridor and its four repeater columns, and the ECO boxes clear of the SRAMs](runs/r12_units.png)
 
-The picture shows the standard cells of run r9's final database (release 1.1,
-the clean release run whose base sign-off passed) colored by unit, with the
-data flow from the sample port to the bin port (`make unit-image`). The global
-route's congestion map of the same run is `runs/r9_congestion.png`, and the
-corridor's signal wires by layer are in `runs/r9_corridor.png` (met3 blue)
-against release 1.0's `runs/r1_corridor.png` (met1 red). Run r6's pictures
-(`runs/r6_*.png`) show the build before the leaf split, run r3's
-(`runs/r3_*.png`) an earlier release 1.1 build; release 1.0's are
-`runs/f1_units.png`, `runs/f1_congestion.png` and `runs/layout_routed.png`.
+The picture shows the standard cells of run r12's final database (release
+1.1's clean release run) colored by unit, with the data flow from the sample
+port to the bin port (`make unit-image`). The global route's congestion map of
+the same run is `runs/r12_congestion.png`, and the corridor's signal wires by
+layer are in `runs/r12_corridor.png` (met3 blue) against release 1.0's
+`runs/r1_corridor.png` (met1 red). Run r9's pictures (`runs/r9_*.png`) show
+the release 1.1 flow on the previous build machine, run r6's (`runs/r6_*.png`)
+the build before the leaf split, run r3's (`runs/r3_*.png`) an earlier release
+1.1 build; release 1.0's are `runs/f1_units.png`, `runs/f1_congestion.png` and
+`runs/layout_routed.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and the
 testbench and its cases are described in `doc/verification.rst`. Notes for
 placing the block in the chip are in `doc/integration.rst`.
 
-## Release 1.1 (all three revisions signed off on a clean checkout's base; the one-run clean release is open)
+## Release 1.1 (commit 574eb34, signed off in one clean run: run r12)
 
 Release 1.1 changes the flow at each cause found in release 1.0
 (`doc/design_review.rst`, rows L1 to L7, and rows F1 to F9 of a fresh reading
 of the changed plan). The RTL stays frozen at 137ab82 and the ECO patches are
-unchanged. The flow of commit a82fdfb is release 1.1's, and the specification's
+unchanged. The flow of commit 574eb34 is release 1.1's, and the specification's
 *Physical plan* describes it:
 
 - clock gates off the tree's depth, port registers aligned to their clock's
@@ -63,46 +64,57 @@ unchanged. The flow of commit a82fdfb is release 1.1's, and the specification's
 - the ECO layouts repair the antennas of every net that their route leaves
   over the rule, not only of the changed nets, and fail when one stays over
   (`flow/eco_antenna.tcl`, commit a82fdfb; review row S8)
+- detailed placement adds the corridor groups' members, and the SRAM clock
+  step takes the capture leaves, in the order of their names, not of their
+  object handles, so that two builds place the same cells on the same sites
+  (`flow/detail_place.tcl`, `flow/cts.tcl`, commit 574eb34; review row S9)
 
-Run r9 (record `runs/r9_release.rst`) is the clean release run of commit
-7144548: a clean clone, an empty build folder and an empty HOME,
-`SIGNOFF_ARGS=--release make signoff` pinned to eight cores. The base reached
-its GDS in 1 h 50 min, every stage check passed, and all 44 own steps passed on
-the three revisions. Its sign-off commands gave:
+Run r12 (record `runs/r12_release.rst`, verdict lines
+`runs/r12_signoff.txt`) is release 1.1's release run: a clean clone of commit
+574eb34, an empty build folder and an empty HOME,
+`SIGNOFF_ARGS=--release make signoff` pinned to eight cores, on the present
+build machine (15 cores, 47 GB, Debian 13.6). The base reached its GDS in
+1 h 43 min, ECO 1 and ECO 2 were laid out by their scripts on it (104 and 90
+cells counted against 250, none moved), every stage check passed, and the
+make ended after 3 h 27 min with 47 of 47 steps passed: the 44 own steps and
+the three sign-off commands:
 
 - base (`signoff/salp_pfb.toml`): SIGNOFF PASS, 29 checks passed, `record`
   among them; lock, frozen, rebuilt, levels and faults not applicable
-- ECO 1 (`signoff/salp_pfb_eco1.toml`): SIGNOFF FAIL on `antenna` alone: a
-  clock net that ECO 1's route moved without changing its pins,
-  `clock_gate_feed_10_net`, at a met3 ratio of 1,937 against 400 (review row
-  S8, fixed in a82fdfb)
-- ECO 2: no verdict; the command was stopped after its `lvs` when run r9b was
-  stopped, since the two runs shared one process group
+- ECO 1 (`signoff/salp_pfb_eco1.toml`): SIGNOFF PASS, 30 checks passed, `record`
+  and `frozen` among them; lock, rebuilt, levels and faults not applicable;
+  103 cells as sign-off counts them, and one diode
+- ECO 2 (`signoff/salp_pfb_eco2.toml`): SIGNOFF PASS, 30 checks passed, the
+  same not applicable; 55 cells as sign-off counts them, and 35 diodes
 
-Run r9b, the same make in a second clean clone on seven other cores beside
-r9, built the same routed base (the DEFs differ only in the order of the
-corridor groups' members) and the same base verdict, and failed ECO 1 on the
-same net. Run r9c laid out ECO 1 and ECO 2 again on r9b's base with the fix of
-a82fdfb and ran `SIGNOFF_ARGS=--release make signoff` there:
+The closure's stage check held its margins to the sign-off limits on the
+flow's extraction: slow setup +0.186 ns and hold +0.419 ns, fast setup
++4.364 ns and hold +0.091 ns (stage limits +0.02 and +0.05 ns), no pin over
+1.35 ns of slew or 90% of its capacitance limit, no net over the antenna
+rule, and 0.137 ns of clock slew at the typical corner (limit 0.150 ns).
+`lock` is not applicable in a clone that has no locked copy beside it; CI's
+sign-off step checks the lock.
 
-- base: SIGNOFF PASS, 29 checks passed (as in r9)
-- ECO 1: SIGNOFF PASS, 30 checks passed, lock, rebuilt, levels and faults not
-  applicable; 103 cells as sign-off counts them, and one diode
-- ECO 2: SIGNOFF PASS, 30 checks passed, the same not applicable; 55 cells as
-  sign-off counts them, and 32 diodes
+Run r12b ran the same make in a second clean clone on seven other cores
+beside r12. Every database of its build, from the floorplan to the final
+base, ECO 1 and ECO 2, equals r12's byte for byte; its synthesized netlists
+differ only in the clone's folder in their source attributes, and its GDS
+files only in their date fields. It was stopped when it reached its sign-off
+commands, and run r12r wrote the record on its build (`signoff run
+signoff/NAME.toml -j 4 --record`, one revision after another: SIGNOFF PASS
+with `record` not applicable, its 44 figures equal to r12's). The release run
+had compared with the record of its commit (run r6r's figures with run r6x's
+exception counts) and passed; `runs/signoff.csv` now holds run r12r's
+figures.
+Runs r11 and r11b, the same make of the same commit earlier on this machine,
+built the same routed base (2,509,919 um of detailed route) before the stop
+of their working session ended them.
 
-with all 44 own steps passing (47 of 47 steps with the three commands), and
-`record` passing in each.
-
-Run r6r (record `runs/r6_release.rst`) had signed off all three revisions of
-the flow of commit 8d87ec0 on run r6's build, before the leaf split.
-
-Not yet met for release 1.1: one release run that builds all three revisions
-from a clean checkout of a82fdfb or later on an empty build folder and signs
-off each (about 3 h 15 min here: base 1 h 50 min, ECO layouts 27 min, own steps
-and the three commands about an hour). The record in `runs/signoff.csv` holds
-run r6r's figures with the exception counts of run r6x, and runs r9 and r9c
-passed `record` against it.
+Runs r9 and r9c (record `runs/r9_release.rst`) had signed off the base of a
+clean run of commit 7144548 and the ECO layouts of commit a82fdfb on it, on
+the build machine that this one replaced. Run r6r (record
+`runs/r6_release.rst`) had signed off all three revisions of the flow of
+commit 8d87ec0 on run r6's build, before the leaf split.
 
 The earlier runs of the release 1.1 flow (records `runs/r3_release.rst` and
 `runs/r4_release.rst`) each stopped on a fault that the one before had not
@@ -110,8 +122,10 @@ reached, fixed since: r3 in the antenna stage; r3c, the first sign-off, on the
 leg repeaters' supplies and on clock slew at SRAM feeds; r4 in the antenna
 stage (one clock net after three diode rounds); r5 in the closure (clock nets
 that lost their parasitics in the flow's SPEF); r5c on ECO 2's clock slew
-(155.3 ps, fixed in 8d87ec0). Run r3's detailed route put the bus 99.8% on met3
-(release 1.0: 7.2%) and the ECO boxes clear of every macro.
+(155.3 ps, fixed in 8d87ec0); r9 on ECO 1's antenna (fixed in a82fdfb); r10 routed
+another base than r9 from the same global placement (fixed in 574eb34). Run
+r3's detailed route put the bus 99.8% on met3 (release 1.0: 7.2%) and the ECO
+boxes clear of every macro.
 
 ## Release 1.0
 
@@ -151,12 +165,15 @@ for reference and is not a hand-off.
 
 ## Status
 
-Release 1.1's base passes sign-off under the release bars from a clean
-checkout (run r9, commit 7144548), and run r9b rebuilt the same routed base on
-other cores. ECO 1 and ECO 2, laid out again by the scripts of commit a82fdfb on that base, pass sign-off under the release bars too (run r9c), so all three revisions of release 1.1 are signed off on the base of a clean checkout. The release run that builds and signs off all three
-revisions from one clean checkout is open (see *Release 1.1*). Release 1.0's
-records are `runs/e1_closure.rst`, `runs/eco_revisions.rst` and
-`runs/r1_release.rst`.
+Release 1.1 is signed off: run r12, a clean checkout of commit 574eb34 on an
+empty build folder with an empty HOME, built the base to GDS and both ECO
+revisions by their scripts and gave SIGNOFF PASS under the release bars for
+`salp_pfb`, `salp_pfb_eco1` and `salp_pfb_eco2`, with all 44 own steps
+passing and the closure's stage check holding its margins (see *Release
+1.1*). Run r12b rebuilt the same databases byte for byte beside it, and the
+record `runs/signoff.csv` is run r12r's, written on r12b's build. Later
+commits change only documents and records. Release 1.0's records are
+`runs/e1_closure.rst`, `runs/eco_revisions.rst` and `runs/r1_release.rst`.
 
 CI (`make test` through `.ci/run`) took 11 min 11 s from a clean clone of commit a82fdfb with an empty HOME, 8 of 8 steps passing; the flow lane through
 global placement is most of it. CI runs the floorplan check (with the ECO box
@@ -164,31 +181,25 @@ rules), the corridor track check and their self-tests on the placed database.
 
 Open items:
 
-- The clean release run of all three revisions: `SIGNOFF_ARGS=--release make
-  signoff` on an empty build folder in a clean checkout of a82fdfb or later.
-  `signoff` refuses `--release` with `--record`, so a new record is written by
-  its own run (`signoff run signoff/NAME.toml --record` on a built tree) and
-  committed first.
-- Rebuilds: runs r9 and r9b, on different cores at the same thread count,
-  built the same routed base, and the excepted-endpoint count no longer
-  follows the diodes (row S7). Earlier rebuilds differed (run r7 from r6 from
-  detailed placement on, r6 from r5b in the antenna stage); their cause was not
-  found. The fence groups of `flow/detail_place.tcl` take their cells in the
-  order of their object handles, which follow memory addresses; that order
-  differed between r9 and r9b without changing the layout, and whether it
-  moved run r7 was not tested.
+- Rebuilds across machines: runs r11, r11b, r12 and r12b, at 8 threads on
+  the present build machine, built the same databases byte for byte (review
+  row S9), but their routed base is not run r9's from the previous machine
+  (2,509,919 against 2,509,925 um of detailed route, other diode counts), and
+  whether the machine or the name order of commit 574eb34 moved it was not
+  found. The stage margins carried both bases through sign-off. Earlier
+  rebuilds that differed (run r7 from r6, r6 from r5b) were not explained.
 - The SRAM read-capture lead holds 0.004 ns over its 0.05 ns requirement at
-  `u_hist0` port 1 at the fast corner (run r9, own check, estimate on the
-  macro's typical view).
+  `u_hist0` port 1 at the fast corner (runs r9 and r12, own check, estimate on
+  the macro's typical view).
 - ECO 2 places 14 of its 55 cells (repeaters) outside the ECO boxes, up to
   708 um from the nearest box, on the long nets to the register file.
 - The corridor rule judges the bus as a whole, so a few nets on met1 would pass
   it (review row F5). ECO box free area is not measured after placement (F6).
-- The clock tree's insertion delay is about 3.3 ns at the slow corner (run r9:
-  free registers at a mean of 3.251 ns, 6 to 9 levels), not the 3 ns first
-  estimated; the specification's *Clock tree* gives the account by level. The
-  free registers spread over 1.32 ns, and the port registers are aligned to
-  their mean separately (3.125 to 3.478 ns).
+- The clock tree's insertion delay is about 3.3 ns at the slow corner (run
+  r12: free registers at a mean of 3.264 ns, 6 to 9 levels), not the 3 ns
+  first estimated; the specification's *Clock tree* gives the account by
+  level. The free registers spread over 1.34 ns, and the port registers are
+  aligned to their mean separately (3.124 to 3.439 ns).
 - The ECO layout targets are not in CI, which does not build the routed base.
 - Review rows E6, E8, E11, E12 and E13 keep the gaps that their last column
   lists (`doc/design_review.rst`).
@@ -203,35 +214,34 @@ Open items:
 
 ## Targets and results
 
-Release 1.1's figures: the base from run r9 (the clean release run of commit
-7144548: sign-off under the release bars, own steps and stage checks), ECO 1
-and ECO 2 from run r9c (their layouts by the scripts of commit a82fdfb on run
-r9b's base, which equals r9's, and sign-off under the release bars). Slacks
-through an SRAM rest on the macro's typical-only Liberty view, derated at the
-slow and fast corners, so they are estimates. Run r6r's table (flow of commit
-8d87ec0) is in `runs/r6_release.rst`, release 1.0's (run r2) in
+Release 1.1's figures, all from run r12 (the clean release run of commit
+574eb34: stage checks, own steps and sign-off under the release bars for each
+revision). Slacks through an SRAM rest on the macro's typical-only Liberty
+view, derated at the slow and fast corners, so they are estimates. Runs r9 and
+r9c's table (previous build machine) is in `runs/r9_release.rst`, run r6r's
+(flow of commit 8d87ec0) in `runs/r6_release.rst`, release 1.0's (run r2) in
 `runs/r1_release.rst`.
 
 | Target | Specification | Base | ECO 1 | ECO 2 |
 |---|---|---|---|---|
-| clk_core, setup uncertainty 0.4 ns | 13.333 ns | met, worst +0.072 ns | met, +0.072 ns | met, +0.049 ns (`u_fft/u_butterfly5/delayed_im[2]` to `u_fft/out_q[1]`) |
+| clk_core, setup uncertainty 0.4 ns | 13.333 ns | met, worst +0.186 ns (`u_fft/u_stage2` multiplier) | met, +0.155 ns | met, +0.081 ns (`u_fft/u_butterfly5/delayed_im[2]` to `u_fft/out_q[1]`, as on ECO 1) |
 | pclk, asynchronous | 20 ns | met; crossings bounded by set_max_delay 13.333 ns, `crossings` passes | met | met |
-| Hold | 0 ns slack with 0.05 ns uncertainty | met, worst +0.099 ns | met, +0.099 ns | met, +0.099 ns |
-| Port budgets | smp 5.3, apb 8/8, bin 6.0, sdi 6.7, sdo 5.3 ns | met; clk_core port registers 3.125 to 3.478 ns slow (own check), sign-off port skew 0.210 ns | met; port skew 0.208 ns | met; port skew 0.208 ns |
-| Clock slew | at most 150 ps at tt_025C_1v80 | 126.3 ps | 126.3 ps | 126.3 ps |
+| Hold | 0 ns slack with 0.05 ns uncertainty | met, worst +0.102 ns | met, +0.102 ns | met, +0.102 ns |
+| Port budgets | smp 5.3, apb 8/8, bin 6.0, sdi 6.7, sdo 5.3 ns | met; clk_core port registers 3.124 to 3.439 ns slow (own check), sign-off port skew 0.163 ns | met; 3.124 to 3.448 ns, port skew 0.172 ns | met; 3.126 to 3.450 ns, port skew 0.172 ns |
+| Clock slew | at most 150 ps at tt_025C_1v80 | 130.5 ps | 130.5 ps | 130.5 ps |
 | SRAM read capture (design review R14) | clock at the SRAM at least 0.05 ns after its capture registers, both corners | met, least slack 0.004 ns (`u_hist0` port 1, fast), estimate | 0.004 ns | 0.004 ns |
 | Scan | full scan, 8 chains, 0 to 6 within 5% | 776 x 7 and 75; scan shift simulation passes | as base | 776, 784, 777, 776, 776, 776, 776 (1.0%) and 75; passes |
 | Soft-decision latency | exactly 2 cycles | 2 cycles in the bench and in gate-level simulation | as base | as base |
-| Corridor | 129 met3 tracks free for the bus at every cut line; 90% of the bus's horizontal wire on met3 | 292 free, 99.8% on met3 (own check) | 292, 99.8% | 292, 99.8% |
-| Outline | 2:1, 44% at the floorplan | 3151.68 x 1575.84 um, 45.04% closed | 45.06% | 45.07% |
+| Corridor | 129 met3 tracks free for the bus at every cut line; 90% of the bus's horizontal wire on met3 | 293 free, 99.8% on met3 (own check) | 293, 99.8% | 293, 99.8% |
+| Outline | 2:1, 44% at the floorplan | 3151.68 x 1575.84 um, 44.14% at the floorplan, 45.04% closed | 45.06% | 45.07% |
 | Layers | signals met1 to met4, grid met4/met5 | `routing`, DRC and LVS pass, global overflow 0 | pass | pass |
 | Static IR drop | 3% per rail | 0.04% (ideal supplies on the met5 pins), estimate at the SRAMs | 0.04% | 0.04% |
-| Antennas | kit rules | `antenna` passes | passes (one diode on a clock-gate feed net, review row S8) | passes (32 diodes on 12 nets) |
+| Antennas | kit rules | `antenna` passes; 2,640 diodes from the antenna stage | passes (one diode added) | passes (35 diodes added in three rounds) |
 | Power | no limit | 118.7 mW (SRAM share estimated) | 118.7 mW | 118.8 mW |
 | Throughput | frame_cycles at most 256 | 256 | 256 | 256 |
-| Coverage | 90% of lines and branches | 100% of the counted points (twiddle table's unaddressed half excluded) | passes | passes |
-| ECO cells | at most 250 added or moved per revision | n/a | 103 added as sign-off counts them (104 with the diode), 0 moved | 55 added as sign-off counts them (87 with the diodes), 0 moved |
-| Size | about 39,000 cells planned, corrected to 44,800 | 44,848 after synthesis, 49,784 placed as sign-off counts them (no fill, decap or tap cells), 41,189 logic cells | 44,958 after synthesis | 45,282 after synthesis |
+| Coverage | 90% of lines and branches | 99.81% of lines and 99.82% of branches (twiddle table's unaddressed half excluded) | passes | passes |
+| ECO cells | at most 250 added or moved per revision | n/a | 103 added as sign-off counts them (104 with the diode), 0 moved | 55 added as sign-off counts them (90 with the diodes), 0 moved |
+| Size | about 39,000 cells planned, corrected to 44,800 | 44,848 after synthesis, 49,823 placed as sign-off counts them (no fill, decap or tap cells), 41,189 logic cells | 44,958 after synthesis | 45,282 after synthesis |
 
 ## Using the repository
 
@@ -259,7 +269,7 @@ results kept (for example `ln -s /var/cache/salp-pfb/build build`).
 | `make clock-report` | insertion delay, levels, tree cells, gate branches and clock power of the closed database at both corners |
 | `make gds` | filler, final database, DEF, netlist and the GDS |
 | `make image` | layout pictures of the placed and final databases, the unit and congestion pictures and the corridor's wires by layer (`make corridor-image`; run r3's pictures were drawn from its detailed route by the same scripts, since the run did not reach the final database) |
-| `make signoff` | everything to GDS for the base and both ECO revisions, then the three `signoff` commands one after another (4 cores each, in the background) and, beside them, the own steps on each revision: gate-level scan and four-state simulations, outline, corridor tracks, port-register skew and SRAM read capture with their self-tests, worst paths, closure and clock slew check self-tests, leg slack (base) and the hand-off views. `SIGNOFF_ARGS` passes `--release` or `--record` to the commands, never both (`signoff` refuses them together: write the record in a run of its own, commit `runs/signoff.csv`, then run `--release`). About three and a half hours on an empty build folder (run r6: 2 h 5 min for the base to GDS, 37 min for the ECO syntheses and layouts, 22 to 25 min for each command at 4 cores) |
+| `make signoff` | everything to GDS for the base and both ECO revisions, then the three `signoff` commands one after another (4 cores each, in the background) and, beside them, the own steps on each revision: gate-level scan and four-state simulations, outline, corridor tracks, port-register skew and SRAM read capture with their self-tests, worst paths, closure and clock slew check self-tests, leg slack (base) and the hand-off views. `SIGNOFF_ARGS` passes `--release` or `--record` to the commands, never both (`signoff` refuses them together: write the record in a run of its own, commit `runs/signoff.csv`, then run `--release`). About three and a half hours on an empty build folder (run r12: 1 h 43 min for the base to GDS, 48 min for the ECO syntheses and layouts, 18 to 20 min for each command at 4 cores, 3 h 27 min in all) |
 | `make scan-sim`, `make xprop-sim` | scan shift simulation of every chain and the four-state reset run of the final netlist (Icarus) |
 | `make check-outline`, `make check-corridor`, `make check-port-skew`, `make check-sram-clock` | the project's own checks: outline and utilization, met3 tracks free for the bus in the corridor, insertion delay at the port registers, SRAM read-capture clocks (design review R14); `make eco1-check-corridor` and so on run one on a revision |
 | `make eco1`, `make eco2` | the ECO revisions on the closed base: synthesis of each patched copy, the layout script on the database below, GDS under `build/eco1/` and `build/eco2/`; `make signoff` signs them off, or `signoff run signoff/salp_pfb_eco1.toml` (and `eco2`) alone |
