@@ -175,8 +175,9 @@ record `runs/signoff.csv` is run r12r's, written on r12b's build. Later
 commits change only documents and records. Release 1.0's records are
 `runs/e1_closure.rst`, `runs/eco_revisions.rst` and `runs/r1_release.rst`.
 
-CI (`make test` through `.ci/run`) took 11 min 11 s from a clean clone of commit a82fdfb with an empty HOME, 8 of 8 steps passing; the flow lane through
-global placement is most of it. CI runs the floorplan check (with the ECO box
+CI (`make test` through `.ci/run`) took 11 min 52 s from a clean clone of
+commit 333dd53 with an empty HOME on the present build machine, 8 of 8 steps
+passing; the flow lane through global placement is most of it. CI runs the floorplan check (with the ECO box
 rules), the corridor track check and their self-tests on the placed database.
 
 Open items:
