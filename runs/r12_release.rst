@@ -184,13 +184,16 @@ Run r12b: the second clean build
 --------------------------------
 
 Run r12b ran the same make in its own clone and build folder on cores 8 to 14,
-beside r12 and a few minutes behind it. Its databases equal r12's byte for
-byte (``md5sum``) at global placement, scan stitching, detailed placement
-(database and DEF), clock tree, global route, detailed route and the final
-base, and so do the final databases of ECO 1 and ECO 2 (ECO 2 reached the
-same 90 cells). Its three GDS files differ from r12's only in the date fields
-of their library and structure headers (a record-by-record comparison with
-those fields blanked found them equal). A watcher stopped its make when it
+beside r12 and a few minutes behind it. Every database of its build equals
+r12's byte for byte (``md5sum``): floorplan, taps, power grid, global
+placement, scan stitching, detailed placement (database and DEF), clock tree,
+global route, detailed route, antenna, both closure passes and the final base,
+and the final databases of ECO 1 and ECO 2 (ECO 2 reached the same 90 cells).
+Its synthesized netlists of the three revisions equal r12's once the clone's
+folder in their source attributes is replaced, and its three GDS files differ
+from r12's only in the date fields of their library and structure headers (a
+record-by-record comparison with those fields blanked found them equal).
+A watcher stopped its make when it
 reached the sign-off commands, by its process group, and began run r12r.
 
 Run r12r: the record
@@ -218,7 +221,7 @@ their antenna rounds added 2,038, 484, 112, 6 and 0 diodes against r9's 2,003,
 493, 77, 20 and 0. Between r9 and r11 both the build machine and the flow
 (commit 574eb34 orders the corridor groups by name) changed, and the builds
 of r9 were lost with the old machine, so which of the two moved the route was
-not found. The cell placement of the two input buffers is r9b's in both.
+not found. The two input buffers of row S9 sit at r9b's sites in r11 and r12.
 
 What this does not show
 -----------------------
