@@ -170,8 +170,13 @@ $(eval $(call stamp,3_place_gp,$(FLOW_DIR)/2_4_pdn.odb flow/global_place.tcl flo
 $(FLOW_DIR)/3_place_gp.odb: $(STAMPS)/3_place_gp.sha256
 	$(call run_stage,global_place)
 
+# Spare-cell clusters
+$(eval $(call stamp,3_place_spares,$(FLOW_DIR)/3_place_gp.odb flow/spares.tcl flow/clock_root.tcl))
+$(FLOW_DIR)/3_place_spares.odb: $(STAMPS)/3_place_spares.sha256
+	$(call run_stage,spares)
+
 # Scan chains stitched by location
-$(eval $(call stamp,3_place_stitch,$(FLOW_DIR)/3_place_gp.odb flow/stitch.tcl flow/fanout_tree.tcl))
+$(eval $(call stamp,3_place_stitch,$(FLOW_DIR)/3_place_spares.odb flow/stitch.tcl flow/clock_root.tcl flow/fanout_tree.tcl))
 $(FLOW_DIR)/3_place_stitch.odb: $(STAMPS)/3_place_stitch.sha256
 	$(call run_stage,stitch)
 

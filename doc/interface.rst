@@ -131,10 +131,31 @@ Bits     Name              Access  Content
 
 A write of 1 clears a bit and a write of 0 leaves it. An event at the edge that
 performs the clear leaves the bit set. Only ``rst_core_n`` clears the bits, and
-presetn alone leaves them. A CTRL read returns 0 in bits 11:8, and a MAP or
+presetn alone leaves them. In ECO 2 a CTRL read returns 0 in bits 11:8, and
+from ECO 3 on it returns the truncation select in bit 8 (see below). A MAP or
 COEF read returns the word's own bits there. The rules on when a frame sets its
 flag, on disabled beams and on rate errors are in the specification
 (*ECO 2: saturation flags*).
+
+Revision note: truncation select
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+From ECO 3 on, CTRL has this bit in place of bit 8 reading 0:
+
+========  ======  ======  ==================================================
+Bits      Name    Access  Content
+========  ======  ======  ==================================================
+8         trunc   RW      FFT output scaling, reset 0. At 0 the output is
+                          rounded and saturated as in ECO 1. At 1 it is
+                          truncated as in the base revision, wraps, and sets
+                          no saturation flag.
+========  ======  ======  ==================================================
+
+A CTRL read returns the bit in bit 8 and 0 in bits 11:9 and 7:4. Only
+``rst_core_n`` clears the bit, and presetn alone leaves it. You change it only
+while every beam is disabled and its running bit reads 0. A change at another
+time is performed, and the frames in flight may then hold both scalings (see
+`Where requests meet`_ and *ECO 3: truncation select* in the specification).
 
 Revision note: firmware and the demodulator
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -151,6 +172,11 @@ rate-error bits by writing all ones to STATUS now also clears the saturation
 flags. Write 1s only to the bits that you mean to clear (0x0F0 for the rate
 errors, 0xF00 for the saturation flags), and clear a disabled beam's flag only
 after its running bit reads 0.
+
+ECO 3 gives CTRL bit 8 a meaning. Firmware that writes all ones to CTRL, or
+sets bit 8 for any other reason, now selects truncation, so write bit 8 as 0
+for the rounding of ECO 1. With bit 8 at 1 the bins are bit-true to the base
+revision again, and its vectors match.
 
 The SRAM words power up with arbitrary contents, and a core reset does not clear
 them. Software loads all coefficient and map words of a beam before it enables
@@ -183,6 +209,10 @@ STATUS write of 1 to a rate-error bit in the  The bit stays set, and the new eve
 cycle in which a new rate error is detected   From ECO 2 on the same holds for a saturation
                                               bit and a new saturation.
 STATUS write to the running bits              Ignored.
+CTRL write that changes bit 8 while a beam    Performed without PSLVERR. Elements loaded into
+is enabled or running (ECO 3 on)              the FFT output registers up to the write's edge
+                                              keep the old scaling and later ones take the
+                                              new one, so a frame in flight may hold both.
 An APB transfer in flight when rst_core_n     Completes with PSLVERR, or normally if the core
 is asserted                                   had already acknowledged it. It is never
                                               performed after the reset ends.

@@ -326,9 +326,9 @@ edge and the second within 150 um of the east edge.
 Revisions
 ---------
 
-The base revision ships without the two changes below. Both are applied as ECOs
-on the routed database of the base revision, the second on top of the first.
-The base RTL stays as it is, so that make rebuilds the base database. Each
+The base revision ships without the three changes below. Each is applied as an
+ECO on the routed database of the revision before it, and ECO 3 changes metal
+only. The base RTL stays as it is, so that make rebuilds the base database. Each
 revision's changes to the RTL, testbench, model and case files are a patch in
 ``eco/``, which make applies to a copy of the sources (see `ECO sources`_).
 
@@ -464,6 +464,74 @@ ECO 2 adds nine flip-flops: ``u_fft/out_saturated`` and
 ``u_regfile/saturation_flags[3:0]`` on ungated clk_core, and
 ``u_regfile/reg_rdata[11:8]`` on the gated access clock.
 
+ECO 3: truncation select
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+CTRL bit 8 (``trunc``) selects how the FFT output is scaled. While it is 0,
+``pfb_fft_scale`` rounds and saturates as ECO 1 defines, and the saturation
+flags of ECO 2 are set as described above. While it is 1, the step truncates
+as in the base revision, taking bits 19:4 of the stage-5 value, so a part
+beyond ±2^19 wraps, and no element sets a saturation flag. You read and write
+the bit through APB like the enable bits. ``rst_core_n`` clears it, and
+presetn alone leaves it. No port, pin, clock, latency or throughput changes.
+
+The select acts on each element at the edge at which that element is loaded
+into the FFT output registers ``out_i`` and ``out_q``. Element j of frame
+(b, r), which holds bin bitrev6(j), is loaded at edge C(b, r) + 86 + j. An
+element loaded at the edge that performs a CTRL write takes the value of the
+select from before the write, and elements loaded at later edges take the new
+value.
+
+Firmware changes the select only while every beam is disabled and its running
+bit reads 0, as it does for the maps and the filters, so that every frame has
+one scaling. A write that changes the bit at another time is performed like
+any other CTRL write and completes without PSLVERR. The rule above then
+applies to the frames in flight: their elements loaded up to the write's edge
+keep the old scaling and later ones take the new one, so one frame may hold
+both. Such a frame sets its beam's saturation flag only if one of its rounded
+elements saturates. Enable bits written in the same access take effect at the
+next cut of their beam, as always.
+
+The change forces the rounding increment and the saturation select of ECO 1
+to 0, which leaves ``in_value[19:4]`` on ``out_value``:
+
+- ``pfb_fft_scale`` takes a new input ``trunc``. The rounding increment
+  becomes ``round_up = !trunc && in_value[3] && (in_value[4] ||
+  |in_value[2:0])`` and the saturation condition becomes
+  ``saturated = !trunc && (rounded[18:15] != {4{rounded[18]}})``.
+  ``out_value`` keeps its expression. The nets ``round_up``, ``rounded``
+  and ``saturated`` keep their names, because the layout finds them by name.
+- ``pfb_fft`` takes a new input ``scale_trunc`` and passes it to both
+  ``u_scale_i`` and ``u_scale_q``. It adds no flip-flop. The step stays
+  combinational between the last butterfly and the output registers, so the
+  select acts at their load edge.
+- ``pfb_regfile`` holds the select in a new flip-flop ``trunc`` beside
+  ``enable``, in the same process: clocked by ungated clk_core, cleared
+  asynchronously by the core reset, and loaded with ``req_wdata[8]`` by the
+  CTRL write decode (``start``, ``req_write`` and ``ctrl_hit``). A CTRL read
+  loads ``{3'b000, trunc, 4'b0000, enable}`` into ``reg_rdata``, so bits 7:4
+  and 11:9 still read 0. A new output ``trunc`` carries the select.
+- ``salp_pfb`` connects that output to ``scale_trunc`` of ``u_fft``.
+- The register lives in clk_core and reaches pclk only as ``reg_rdata[8]``,
+  which ECO 2 already hands over as held read data, so no crossing and no
+  constraint is added.
+
+ECO 3 adds one flip-flop, ``u_regfile/trunc``.
+
+The testbench holds the revision to this section with its own case. It
+compares every bin with the model while the select is 1 from the first
+enable, after a change made with every beam idle, and across changes made
+while every beam runs. There a bin loaded while the write may still be in
+flight may take either scaling, but the elements that kept the old one must
+all have been loaded before those that took the new one. The model's
+truncated bins equal the base revision's for the same stimulus, and with the
+select at 0 the model writes every case file of ECO 2 unchanged. The register
+runs check bit 8 and bits 11:9 of CTRL and the select through both resets.
+Because the ports do not show the edge that performs a write, unit benches
+check the edge rule exactly: the register changes at the performing edge, and
+the FFT output registers that load at that edge keep the old scaling. The case
+and the figures are in *Salp-PFB verification*.
+
 Physical plan
 ^^^^^^^^^^^^^
 
@@ -575,16 +643,18 @@ ECO 2, against 129 needed.
 ECO sources
 ^^^^^^^^^^^
 
-``eco/eco1.patch`` holds ECO 1 against the base sources, and ``eco/eco2.patch``
-holds ECO 2 against the result. ``eco/eco.mk`` copies ``rtl``, ``tb``,
-``model``, ``tests`` and ``design.json`` to ``build/eco1/src`` and
-``build/eco2/src``, applies the patches without fuzz, and points the copy's
-``design.json`` at the copy's files and case folder. A copy is made again only
-when the hash of its inputs changes. Each patch also carries the revision's
-model and the case files that its generator writes, and
-``make eco-model-test`` checks them against the generator in each copy.
-The sign-off configurations are ``signoff/salp_pfb_eco1.toml`` and
-``signoff/salp_pfb_eco2.toml``.
+``eco/eco1.patch`` holds ECO 1 against the base sources, ``eco/eco2.patch``
+holds ECO 2 against the result, and ``eco/eco3.patch`` holds ECO 3 against
+ECO 2's sources. ``eco/eco.mk`` copies ``rtl``, ``tb``, ``model``, ``tests``
+and ``design.json`` to ``build/eco1/src``, ``build/eco2/src`` and
+``build/eco3/src``, applies each revision's patches in that order without
+fuzz, and points the copy's ``design.json`` at the copy's files and case
+folder. A copy is made again only when the hash of its inputs changes. Each
+patch also carries the revision's model and the case files that its generator
+writes, and ``make eco-model-test`` checks them against the generator in each
+copy.
+The sign-off configurations are ``signoff/salp_pfb_eco1.toml``,
+``signoff/salp_pfb_eco2.toml`` and ``signoff/salp_pfb_eco3.toml``.
 
 Clocks
 ------

@@ -434,12 +434,15 @@ ECO revisions
 -------------
 
 Each ECO revision is verified with its own patched testbench, model and case
-files in ``build/eco1/src`` and ``build/eco2/src`` (see *ECO sources* in the
-specification), by ``make eco-bench`` and ``make eco-mutants``. The run reads
-its case files from the copy through ``+cases=FOLDER``, which ``eco/eco.mk``
-adds to every run of the copy's ``design.json``. Every case file is generated
-again with the revision's model, so every compared bin carries the ECO 1
-rounding, and in ECO 2 every STATUS read of every case also checks bits 11:8.
+files in ``build/eco1/src``, ``build/eco2/src`` and ``build/eco3/src`` (see
+*ECO sources* in the specification), by ``make eco-bench`` and
+``make eco-mutants``. The run reads its case files from the copy through
+``+cases=FOLDER``, which ``eco/eco.mk`` adds to every run of the copy's
+``design.json``. Every case file is generated again with the revision's model,
+so every compared bin carries the revision's scaling, and from ECO 2 on every
+STATUS read of every case also checks bits 11:8. In ECO 3 the truncation
+select stays 0 in every case but ``trunc``, and the ECO 3 model writes the
+other case files of ECO 2 byte for byte, which ``make eco-model-test`` checks.
 
 The revisions keep twelve runs. ``sd_bus`` and ``scan_flush`` become one run,
 ``sd_bus_scan``, which runs the two in turn, and the freed run is the
@@ -475,6 +478,39 @@ Run              ECO     Change against the base runs
 The tone of these two runs is a function of the edge number, with its phase
 taken from the beam's cuts, so the tone bin leaves the FFT on an axis at about
 40,660 in every frame of every enable.
+
+ECO 3 also keeps twelve runs. ``tone`` and ``rate``, the two cases that are
+judged without the model, become one run, ``tone_rate``, which runs them in
+turn with both resets asserted between them, and the freed run is the
+``trunc`` case. The register and reset runs write the truncation select
+(CTRL bit 8) where they write CTRL:
+
+===============  ==========================================================
+Run              Change against the ECO 2 runs
+===============  ==========================================================
+``tone_rate``    ``tone``, then ``rate``, in one run
+``trunc``        new case, every bin against the model with either select
+                 and across changes of the select (see `trunc`_)
+``registers``    a CTRL write of 0xFFFF_FFF0 reads back 0x100 under the
+                 full mask, 0xFFFF_FEF0 and 0x0E00 read back 0, and bit 8
+                 written alone stays through a STATUS write of all ones
+``core_reset``   CTRL is written with bit 8 set before the 160 ns reset
+                 with the bridge idle and reads 0 after it. The writes in
+                 flight, the write inside a reset and the accesses after
+                 the release carry bit 8, and CTRL reads 0 or the written
+                 value after them.
+``apb_reset``    the write that disables beam 2 sets bit 8. CTRL reads
+                 0x101 after presetn under traffic, after every presetn
+                 trial and after every presetn with the bridge idle.
+``reset_both``   the CTRL words of the sweep and of the release orders
+                 carry bit 8, which every core reset clears and presetn
+                 alone keeps
+===============  ==========================================================
+
+In ``core_reset`` and ``apb_reset`` bit 8 is set while beams run, which is
+outside what firmware does. Their bins are judged against the map only, so
+the mixed frames change nothing that they check. In ``tone_rate``,
+``+case=PATH`` takes the place of both cases.
 
 A STATUS read checks a saturation bit only where the model fixes it. A
 saturating emitted frame sets its flag somewhere from its cut to three rounds
@@ -561,34 +597,121 @@ Edge   Access             11:8    Purpose
 11424  read               0x0     all clear
 =====  =================  ======  ==================================================
 
+trunc
+^^^^^
+
+Every bin of every beam is active, and each bin's increment cancels the
+rotator's step, as in `scale`_, so every bin leaves with its scaled value and
+the two scalings show directly. Beams 0 to 2 take random samples through the
+windowed-sinc filters. Beam 3 takes a full-scale tone at the centre of bin 9
+through a boxcar prototype, with a start phase that puts the bin on an axis in
+every frame. Rounded, it saturates in each of its 21 emitted frames, and
+truncated, it wraps.
+
+A bin in this case may carry two expected values. Its word then has bit 62
+set and is followed by a second word {4'b0, change[3:0], edge[23:0], i[15:0],
+q[15:0]}, which holds the bin's value with the new select of change number
+``change`` and the edge, counted from the stream start, at which its element is
+loaded into the FFT output registers. Nb counts words. The model writes this
+form for every element loaded from the event edge of a CTRL write that
+changes the select to 24 edges after it, where the two values differ. The bin
+must equal one of them. For each change, every element that kept the old
+value must have been loaded before every element that took the new one, and
+the run prints where the switch fell.
+
+CTRL and STATUS accesses, at edges counted from the stream start:
+
+=====  ==================  ========  ==================================================
+Edge   Access              Expected  Purpose
+=====  ==================  ========  ==================================================
+24     CTRL write 0x10F    --        enable with truncation, select change 0, every
+                                     beam idle
+608    CTRL read           0x10F     bit 8 read back, bits 11:9 and 7:4 at 0
+3680   STATUS read         0x0       beam 3 wraps and sets no flag
+3864   CTRL write 0x100    --        disable, select kept
+4896   STATUS read         0x0       every beam stopped, no flag
+4928   CTRL write 0x000    --        rounding, select change 1, every beam idle
+4960   CTRL read           0x000     bit 8 cleared
+5144   CTRL write 0x00F    --        enable with rounding
+8800   STATUS read         0x8       beam 3 saturates
+9000   CTRL write 0x10F    --        truncation while every beam runs, select change
+                                     2, which meets elements 18 to 42 of beam 3's
+                                     frame cut at 8896, the tone bin among them
+9056   CTRL read           0x10F     bit 8 read back
+9752   STATUS write 0x800  --        clear of beam 3 after its mixed frame has left
+9824   STATUS read         0x0       truncated frames set nothing
+10336  STATUS read         0x0       the same, after five truncated frames of beam 3
+10568  CTRL write 0x00F    --        rounding while every beam runs, select change 3,
+                                     which meets elements 50 to 63 of beam 3's frame
+                                     cut at 10432 and elements 0 to 10 of beam 0's
+                                     frame cut at 10496
+11616  STATUS read         0x8       beam 3 saturates again
+11800  CTRL write 0x000    --        disable
+12832  STATUS read         0x8       every beam stopped, the flag kept
+=====  ==================  ========  ==================================================
+
+A CTRL read gives bits 11:0 and a STATUS read bits 11:8. The STATUS reads also
+check the running and rate-error bits. A frame that a change meets may or may
+not set its flag, so the model fixes no flag read that such a frame could
+reach.
+
+Of the 5,376 bins, 2,823 are truncated and 2,503 rounded, and 50 are loaded
+while a change may be performed. 34 of those carry two values (14 for change
+2, all of beam 3, and 20 for change 3, of beams 3 and 0), and for the other 16
+the two scalings agree. ``Schedule.test_select_case_against_base_and_eco2`` in
+``model/test_model.py`` runs the base and ECO 2 models on the same stimulus
+and checks that every truncated bin equals the base revision's and every
+rounded bin ECO 2's. In the RTL, change 2 switched before the first of its
+elements that tell the scalings apart (edge 9006), and change 3 between the
+elements loaded at edges 10572 and 10573.
+
 Unit checks
 ^^^^^^^^^^^
 
-The bench may not reach inside the design, so two checks of single modules run
-in ``model/test_model.py`` of each copy, as part of ``make eco-model-test``.
+The bench may not reach inside the design, so checks of single modules run in
+``model/test_model.py`` of each copy, as part of ``make eco-model-test``.
 Each builds a small Verilator bench in a temporary folder.
 
 =================  ====  =============================================================
 Test               ECO   Checks
 =================  ====  =============================================================
-``ScaleRtl``       1, 2  ``tb/pfb_fft_scale_tb.sv`` drives all 2^22 values of
-                         ``in_value`` and compares ``out_value`` (and, in ECO 2,
+``ScaleRtl``       1-3   ``tb/pfb_fft_scale_tb.sv`` drives all 2^22 values of
+                         ``in_value`` and compares ``out_value`` (and, from ECO 2 on,
                          ``saturated``) with the rule of the specification, the ties
                          −8, −24, 8 and 24 and the rows of its table first. Its digest
-                         over every input must equal the model's.
-``RegfileFlags``   2     ``tb/pfb_regfile_flags_tb.sv`` drives ``pfb_regfile`` at its
+                         over every input must equal the model's. In ECO 3 it does
+                         so for each value of ``trunc``, and with ``trunc`` at 1 the
+                         output must be ``in_value[19:4]`` with ``saturated`` at 0.
+``RegfileFlags``   2, 3  ``tb/pfb_regfile_flags_tb.sv`` drives ``pfb_regfile`` at its
                          ports: set only, terms without valid or emit, clear only, a
                          set and a clear at the performing edge from 0 and from 1, the
                          clear of one beam with the set of another, a write of 0, a
                          read at the setting edge (old value, then 1 on the next
                          read), the presetn copy (flags kept) and the core reset
-                         (flags 0).
+                         (flags 0). In ECO 3 it also writes and reads CTRL: bit 8
+                         read back with bits 11:9 and 7:4 at 0, a register that
+                         loads ``trunc`` at the performing edge takes the old value
+                         and one at the next edge the new one, the presetn copy
+                         keeps the select and the core reset clears it.
+``FftSelect``      3     ``tb/pfb_fft_select_tb.sv`` runs three ``pfb_fft`` on the
+                         same full-scale random elements: one always rounding, one
+                         always truncating, and one whose select the bench flips at
+                         four edges by a nonblocking assignment, as the CTRL
+                         register changes. Every output of the third must equal that
+                         of the instance whose select was in effect before the edge
+                         that loaded it. Of its 899 outputs, 626 tell the scalings
+                         apart.
 =================  ====  =============================================================
 
 ``python3 model/test_model.py --inject scale`` rounds ties up in a copy of
 ``pfb_fft_scale`` and ``--inject clear_wins`` lets a clear win in a copy of
 ``pfb_regfile``. Both were run, and each fails its test at the first tie
-(y = 8 gives 1) and at the first set that meets a clear.
+(y = 8 gives 1) and at the first set that meets a clear. In ECO 3,
+``--inject select`` lets truncation saturate (``ScaleRtl`` fails at
+y = 524,288), ``--inject select_reset`` leaves ``trunc`` out of the core reset
+(``RegfileFlags`` fails at the CTRL read after the reset), and
+``--inject select_late`` registers the select once more in ``pfb_fft``
+(``FftSelect`` fails at the first switch). All three were run and fail.
 
 Results
 ^^^^^^^
@@ -600,17 +723,25 @@ lock,design,bench``, as ``make eco-bench`` makes them, and the mutant runs add
 =====================================  ==========================================
 Run                                    Result
 =====================================  ==========================================
-``make eco-model-test``                both copies: the model tests pass, the
+``make eco-model-test``                every copy: the model tests pass, the
                                        case files equal the generator's output,
-                                       ``ScaleRtl`` passes in both and
-                                       ``RegfileFlags`` in ECO 2
+                                       ``ScaleRtl`` passes in every copy,
+                                       ``RegfileFlags`` in ECO 2 and ECO 3 and
+                                       ``FftSelect`` in ECO 3
 ECO 1 bench                            PASS, twelve runs, 6.7 s of simulation
 ECO 2 bench                            PASS, twelve runs, 6.6 s of simulation
+ECO 3 bench                            PASS, twelve runs, 2.7 s of simulation
+                                       (ECO 2 gives 2.2 s on the same machine)
 ECO 1 mutants                          PASS, 29 of 30 caught over all modules and
                                        19 of 20 in control logic, 4 replaced as
                                        equivalent
 ECO 2 mutants                          PASS, 29 of 30 and 19 of 20
 ECO 2 mutants, ``--seed 2``            PASS, 30 of 30 and 16 of 20
+ECO 3 mutants                          PASS, 29 of 30 and 19 of 20, 4 replaced
+                                       as equivalent
+ECO 3 mutants, ``--seed 2``            PASS, 30 of 30 and 16 of 20
+ECO 3 coverage                         PASS, lines 99.8% (1,073 of 1,075),
+                                       branches 99.8% (562 of 563)
 ECO 1 bench, base ``pfb_fft_scale``    ``scale`` and ``workload`` fail at their
                                        first bin
 =====================================  ==========================================
@@ -643,6 +774,35 @@ the bench, because the ports give no reference for the cycle in which a
 frame's element leaves the FFT. A version of the register file in which a clear
 wins over a set in the same cycle passes every bench run, and only
 ``RegfileFlags`` catches it.
+
+The ECO 3 draws put one mutant into ``pfb_fft_scale`` (an input bit of the
+sum, caught) and none into the select, so these faults of ECO 3 were tried
+once by hand, each in a copy of the revision's RTL with all twelve runs:
+
+==============================================  ===============================
+Fault                                           Result
+==============================================  ===============================
+select without the core reset                   ``core_reset`` and
+                                                ``reset_both`` fail
+select cleared by the presetn copy              ``apb_reset`` and
+                                                ``reset_both`` fail
+select on ``u_scale_i`` alone                   ``trunc`` fails at its first
+                                                bin
+truncation still saturates                      ``trunc`` fails at beam 3's
+                                                tone bin
+truncation still rounds                         ``trunc`` fails at its first
+                                                bin
+select read back in bit 9, or as 0              ``trunc``, ``core_reset``,
+                                                ``apb_reset``, ``reset_both``
+                                                and ``registers`` fail
+select loaded from write data bit 9             the same five runs fail
+select registered once more in ``pfb_fft``      every run passes (see below)
+==============================================  ===============================
+
+A select that acts one edge late still switches inside the 24 edges in which
+the case allows either scaling, so the bench cannot see it. ``FftSelect``
+catches it at its first switch, and ``RegfileFlags`` fixes the edge at which
+the register changes.
 
 Coverage
 --------

@@ -1,11 +1,12 @@
 # ECO revisions
 
 # Each revision is a patched copy of the base sources under build/REVISION/src.
-# The second revision takes the first one's patch and then its own.
+# A revision takes the patches of the revisions below it and then its own.
 ECO_SOURCES := rtl tb model tests design.json
 ECO_INPUTS := $(sort $(shell find rtl tb model tests -type f -not -name '*.pyc') design.json)
 ECO_PATCHES_eco1 := eco/eco1.patch
 ECO_PATCHES_eco2 := eco/eco1.patch eco/eco2.patch
+ECO_PATCHES_eco3 := eco/eco1.patch eco/eco2.patch eco/eco3.patch
 ECO_CORES ?= $(or $(SIGNOFF_CORES),4)
 
 .PHONY: eco-sources eco-bench eco-mutants eco-model-test
@@ -43,12 +44,13 @@ endef
 
 $(eval $(call eco_copy,eco1))
 $(eval $(call eco_copy,eco2))
+$(eval $(call eco_copy,eco3))
 
-eco-sources: build/eco1/src/design.json build/eco2/src/design.json
+eco-sources: build/eco1/src/design.json build/eco2/src/design.json build/eco3/src/design.json
 
 # Check each revision's model and its case files against the generator
 eco-model-test: eco-sources
-	@for revision in eco1 eco2; do \
+	@for revision in eco1 eco2 eco3; do \
 	  echo "eco-model-test: $$revision"; \
 	  (cd build/$$revision/src && python3 model/test_model.py) > build/$$revision/model_test.log 2>&1 \
 	    || { tail -n 30 build/$$revision/model_test.log; echo "eco-model-test: $$revision FAILED"; exit 1; }; \
@@ -59,8 +61,10 @@ eco-model-test: eco-sources
 eco-bench: eco-model-test
 	signoff run signoff/salp_pfb_eco1.toml -j $(ECO_CORES) --only lock,design,bench --out build/eco1/signoff_bench
 	signoff run signoff/salp_pfb_eco2.toml -j $(ECO_CORES) --only lock,design,bench --out build/eco2/signoff_bench
+	signoff run signoff/salp_pfb_eco3.toml -j $(ECO_CORES) --only lock,design,bench --out build/eco3/signoff_bench
 
 # The mutant bar on each revision
 eco-mutants: eco-model-test
 	signoff run signoff/salp_pfb_eco1.toml -j $(ECO_CORES) --only lock,design,bench,mutants --out build/eco1/signoff_mutants
 	signoff run signoff/salp_pfb_eco2.toml -j $(ECO_CORES) --only lock,design,bench,mutants --out build/eco2/signoff_mutants
+	signoff run signoff/salp_pfb_eco3.toml -j $(ECO_CORES) --only lock,design,bench,mutants --out build/eco3/signoff_mutants

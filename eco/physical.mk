@@ -9,7 +9,7 @@ ECO_BOXES := $(REPORTS)/6_eco_boxes.txt
 ECO_THREADS ?= 4
 ECO_OPENROAD := openroad -no_init -threads $(ECO_THREADS) -exit
 
-.PHONY: eco1 eco2
+.PHONY: eco1 eco2 eco3
 
 # The final stage records the ECO boxes beside its database
 $(ECO_BOXES): $(FLOW_DIR)/6_final.odb
@@ -129,6 +129,56 @@ build/eco2/6_final.gds: $(STAMPS)/eco2_gds.sha256 build/eco2/6_final.def build/e
 eco2: build/eco2/1_synth.v build/eco2/6_final.odb build/eco2/6_final.def build/eco2/6_final.v build/eco2/6_final.gds
 
 # ---------------------------------------------------------------------------
+# Revision 3: truncation select, in metal only on spare cells
+# ---------------------------------------------------------------------------
+
+$(eval $(call stamp,eco3_synth,build/eco3/src.sha256 flow/config.mk $(SRAM_FLOW_LIB)))
+build/eco3/1_synth.v: $(STAMPS)/eco3_synth.sha256 build/eco3/src/design.json $(SRAM_FLOW_LIB)
+	$(call eco_synth,eco3)
+
+# The layout script on revision 2's final database, with the base's spare
+# list
+SPARE_LIST := $(REPORTS)/3_spare_cells.txt
+$(SPARE_LIST): $(FLOW_DIR)/3_place_spares.odb
+	@test -s $@
+
+$(eval $(call stamp,eco3_layout,build/eco2/6_final.odb $(SPARE_LIST) flow/eco3.tcl flow/eco3_route.py flow/eco3_splice.py flow/eco3_wires.py flow/eco3_finish.tcl flow/check_routes.py $(SRAM_ANTENNA_LEF),eco_threads=$(ECO_THREADS)))
+build/eco3/6_final.odb: $(STAMPS)/eco3_layout.sha256 $(SRAM_ANTENNA_LEF)
+	$(call eco_layout,eco3,ECO_START_DB=build/eco2/6_final.odb SPARE_LIST=$(SPARE_LIST) ECO_DIR=build/eco3)
+
+build/eco3/6_final.def build/eco3/6_final.v: build/eco3/6_final.odb
+	@test -s $@
+
+$(eval $(call stamp,eco3_gds,build/eco3/6_final.odb $(PLATFORM_DIR)/sky130hd.lyt))
+build/eco3/6_final.gds: $(STAMPS)/eco3_gds.sha256 build/eco3/6_final.def build/eco3/klayout.lyt
+	$(call eco_gds,eco3)
+
+eco3: build/eco3/1_synth.v build/eco3/6_final.odb build/eco3/6_final.def build/eco3/6_final.v build/eco3/6_final.gds
+
+# Slack of the new paths at both corners, on the revision's extraction
+.PHONY: eco3-paths eco3-layers eco3-layers-self-test
+eco3-paths: build/eco3/extract_slow.spef build/eco3/extract_fast.spef
+	@for corner in slow fast; do \
+	  REPORT_DB=build/eco3/6_final.odb REPORT_SPEF=build/eco3/extract_$$corner.spef REPORT_CORNER=$$corner \
+	    $(ECO_OPENROAD) flow/eco3_paths.tcl > build/eco3/logs/paths_$$corner.log 2>&1 \
+	    || { tail -n 30 build/eco3/logs/paths_$$corner.log; exit 1; }; \
+	  grep '^eco3_paths:' build/eco3/logs/paths_$$corner.log; \
+	done | tee build/eco3/eco3_paths.rpt
+
+# GDS layers against revision 2's: met4, met5, via3, via4 and every
+# placement must be as they were, and the comparison of revision 2 with
+# revision 1, which adds cells, must fail
+eco3-layers: build/eco3/6_final.gds build/eco2/6_final.gds
+	$(PYTHON_EXE) flow/gds_layers.py build/eco2/6_final.gds build/eco3/6_final.gds | tee build/eco3/eco3_layers.rpt
+
+eco3-layers-self-test: build/eco2/6_final.gds build/eco1/6_final.gds
+	@if $(PYTHON_EXE) flow/gds_layers.py build/eco1/6_final.gds build/eco2/6_final.gds > build/eco3/eco3_layers_self_test.log 2>&1; then \
+	  echo "eco3-layers-self-test: FAILED, revision 2 against revision 1 passed"; exit 1; \
+	else \
+	  tail -n 1 build/eco3/eco3_layers_self_test.log; echo "eco3-layers-self-test: passed, the comparison failed"; \
+	fi
+
+# ---------------------------------------------------------------------------
 # Extraction, own checks and hand-off views of each revision
 # ---------------------------------------------------------------------------
 
@@ -141,6 +191,7 @@ build/$(1)/extract_slow.spef build/$(1)/extract_fast.spef &: $$(STAMPS)/$(1)_ext
 endef
 $(eval $(call eco_extract,eco1))
 $(eval $(call eco_extract,eco2))
+$(eval $(call eco_extract,eco3))
 
 # The own checks of one revision, with the revision's database, netlist,
 # extraction and simulation folder; make eco1-check-port-skew runs
@@ -148,7 +199,7 @@ $(eval $(call eco_extract,eco2))
 # build folder: makes side by side would build the same files at once.
 ECO_CHECKS := scan-sim scan-sim-self-test xprop-sim xprop-sim-self-test check-outline check-outline-self-test \
   check-port-skew check-port-skew-self-test check-sram-clock check-sram-clock-self-test \
-  check-corridor check-corridor-self-test
+  check-corridor check-corridor-self-test check-spares check-spares-self-test
 ECO_CHECK_VARS = NETLIST=build/$(1)/6_final.v SIM_BUILD=build/$(1)/sim CHECK_DB=build/$(1)/6_final.odb \
   CHECK_SPEF=build/$(1)/extract_CORNER.spef HANDOFF_DB=build/$(1)/6_final.odb HANDOFF_GDS=build/$(1)/6_final.gds \
   HANDOFF_DIR=build/$(1)/handoff
@@ -164,3 +215,4 @@ $(1)-handoff: $(1)
 endef
 $(eval $(call eco_checks,eco1))
 $(eval $(call eco_checks,eco2))
+$(eval $(call eco_checks,eco3))

@@ -16,10 +16,11 @@ set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_s
 # The configuration write data's unused top bits (cfg_din[29:24]) reach four
 # SRAMs through one buffer each, which repair_design leaves alone because its
 # input is constant; the slew reached 4 ns. Without the buffers each SRAM pin
-# gets a tie cell of its own below.
+# gets a tie cell of its own below. remove_buffers ignores dont_touch for a
+# named list, so the spare buffers, tied and dont_touch, are left out of it.
 set tie_buffers {}
 foreach inst [$block getInsts] {
-  if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]]} continue
+  if {![string match sky130_fd_sc_hd__buf_* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
   set input [[$inst findITerm A] getNet]
   if {$input eq "NULL"} continue
   foreach term [$input getITerms] {
@@ -34,7 +35,9 @@ if {[llength $tie_buffers] > 0} {
 }
 
 # Give each tie load a tie cell of its own, so that no constant net spans
-# the die (the coefficient SRAMs' write masks are tied high)
+# the die (the coefficient SRAMs' write masks are tied high). The spare
+# clusters' ties and their nets are dont_touch, which the repair skips, so
+# that every cluster keeps one shared tie cell.
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/HI
 repair_tie_fanout -separation 5 sky130_fd_sc_hd__conb_1/LO
 

@@ -1150,6 +1150,12 @@ foreach name $rerouted {
   }
 }
 puts "eco2: [llength $rerouted] nets to route"
+# Keep the new wire on met1 to met3
+# A later metal-only revision holds met4 and the vias above met3, so that it
+# can rewire only nets without them. The changed nets take their guides on
+# met1 to met3; in run r12 ECO 1 had put a 21 um net of the scaling step
+# (u_fft/u_scale_i/eco1_net_54) on met4.
+set_routing_layers -signal met1-met3 -clock met3-met4
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/eco2_congestion.rpt
 
 # Estimate slack through the new flops

@@ -46,3 +46,20 @@ $(REPORTS)/6_final_corridor.png: $(STAMPS)/6_final_corridor.sha256 $(FLOW_DIR)/6
 	done
 
 corridor-image: $(REPORTS)/6_final_corridor.png
+
+# Draw the spare cells over the final placement
+.PHONY: spare-image
+$(eval $(call stamp,6_final_spares,$(FLOW_DIR)/6_final.def flow/spare_image.py $(UNIT_IMAGE_LEFS)))
+$(REPORTS)/6_final_spares.png: $(STAMPS)/6_final_spares.sha256
+	@echo "spare_image: drawing $@"
+	@$(PYTHON_EXE) flow/spare_image.py $(FLOW_DIR)/6_final.def $@ $(addprefix --lef ,$(UNIT_IMAGE_LEFS)) \
+	  > $(LOGS)/spare_image.log 2>&1 || { tail -n 30 $(LOGS)/spare_image.log; exit 1; }
+
+spare-image: $(REPORTS)/6_final_spares.png
+
+# The same picture of another placed DEF of the flow, for example
+# make build/flow/reports/3_place_dp_spares.png
+$(REPORTS)/%_spares.png: $(FLOW_DIR)/%.def flow/spare_image.py
+	@echo "spare_image: drawing $@"
+	@$(PYTHON_EXE) flow/spare_image.py $< $@ $(addprefix --lef ,$(UNIT_IMAGE_LEFS)) \
+	  > $(LOGS)/spare_image_$*.log 2>&1 || { tail -n 30 $(LOGS)/spare_image_$*.log; exit 1; }

@@ -14,35 +14,13 @@
 # Each chain runs from scan_in[i] to the B input of g_scan_out[i]'s gate, whose
 # output is scan_out[i]. Every scan flop's SCE joins scan_en.
 
-read_db $::env(FLOW_DIR)/3_place_gp.odb
+read_db $::env(FLOW_DIR)/3_place_spares.odb
 source flow/fanout_tree.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Registers and their clocks
-# A clock pin's net is traced back through clock gates and buffers to its
-# port.
-proc clock_root {net} {
-  for {set depth 0} {$depth < 20} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach term [$net getITerms] {
-      if {[$term isOutputSignal] || [[$term getMTerm] getIoType] eq "OUTPUT"} { set driver $term }
-    }
-    if {$driver eq ""} { return "" }
-    set inst [$driver getInst]
-    set next ""
-    foreach pin {CLK A} {
-      set term [$inst findITerm $pin]
-      if {$term ne "NULL" && [$term getNet] ne "NULL"} { set next [$term getNet]; break }
-    }
-    if {$next eq ""} { return "" }
-    set net $next
-  }
-  return ""
-}
+source flow/clock_root.tcl
 
 set flops {}
 foreach inst [$block getInsts] {

@@ -52,3 +52,26 @@ check-corridor: $(CHECK_DB)
 # and with the bus's met3 wire taken as met1
 check-corridor-self-test: $(CHECK_DB)
 	CHECK_DB=$(CHECK_DB) CHECK_SELF_TEST=1 $(CHECK_OPENROAD) scripts/check_corridor_tracks.tcl
+
+# Spare cells of the fabric, their masters and dont_touch, and each
+# register's distance to a spare flop of its own clock. CHECK_SPARE_REPORT
+# names the file for the count of spares by type and cluster and the used ones.
+CHECK_SPARE_LIST ?= $(REPORTS)/3_spare_cells.txt
+CHECK_SPARE_REPORT ?=
+CHECK_SPARE_ENV = CHECK_DB=$(1) CHECK_SPARE_LIST=$(CHECK_SPARE_LIST) CHECK_SPARE_REPORT=$(CHECK_SPARE_REPORT)
+
+.PHONY: check-spares check-spares-self-test check-spares-ci
+
+check-spares: $(CHECK_DB)
+	$(call CHECK_SPARE_ENV,$(CHECK_DB)) $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+# The same check must fail with a cluster deleted, a spare gate deleted and
+# a register moved 1,000 um, each in memory
+check-spares-self-test: $(CHECK_DB)
+	$(call CHECK_SPARE_ENV,$(CHECK_DB)) CHECK_SELF_TEST=1 $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+# CI judges the detailed placement, after the clean-ups that could remove
+# spares
+check-spares-ci: $(FLOW_DIR)/3_place_dp.odb
+	$(call CHECK_SPARE_ENV,$(FLOW_DIR)/3_place_dp.odb) $(CHECK_OPENROAD) scripts/check_spares.tcl
+	$(call CHECK_SPARE_ENV,$(FLOW_DIR)/3_place_dp.odb) CHECK_SELF_TEST=1 $(CHECK_OPENROAD) scripts/check_spares.tcl

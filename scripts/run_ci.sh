@@ -61,7 +61,7 @@ function_lane() {
 # They are not run after a failed flow, since make would start it again.
 flow_lane() {
   step flow make flow-ci
-  local dependent=(early floorplan_check structure_check)
+  local dependent=(early floorplan_check spares_check structure_check)
   if [ "$(cut -d' ' -f1 build/ci/flow.result)" != passed ]; then
     local name
     for name in "${dependent[@]}"; do
@@ -72,6 +72,7 @@ flow_lane() {
   step early signoff run signoff/salp_pfb.toml -j "$flow_threads" \
     --early build/flow/3_place_stitch.odb --out build/ci/early
   step floorplan_check make check-floorplan-ci
+  step spares_check make check-spares-ci
   step structure_check make check-structure-ci
 }
 
@@ -93,7 +94,7 @@ names=(model docs signoff_function)
 for entry in "${revision_steps[@]}"; do
   names+=("${entry%% *}")
 done
-names+=(flow early floorplan_check structure_check)
+names+=(flow early floorplan_check spares_check structure_check)
 passed=0
 failed=0
 failures=()

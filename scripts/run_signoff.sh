@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Salp-PFB sign-off run
 #
-# Builds the base to GDS and both ECO revisions on it, then runs the sign-off
-# command of each revision and the project's own steps on each. The three
+# Builds the base to GDS and the ECO revisions on it, then runs the sign-off
+# command of each revision and the project's own steps on each. The four
 # commands run one after another in the background, SIGNOFF_JOBS cores each
 # (4 by default), while the own steps run one after another beside them. The
 # commands do not run side by side: in run r1 three of them at 4 cores each
@@ -46,9 +46,18 @@ if ! make eco1 eco2; then
   exit 1
 fi
 
-# The three sign-off commands, one after another, in the background
-# Each writes its exit code and time to a result file as it ends.
+# The metal-only revision is a step of its own: when its layout fails, the
+# other revisions still go through sign-off
 configs=(salp_pfb salp_pfb_eco1 salp_pfb_eco2)
+revisions=(eco1 eco2)
+step eco3_layout make eco3
+if [[ -s build/eco3/6_final.gds && " ${failures[*]:-} " != *" eco3_layout "* ]]; then
+  configs+=(salp_pfb_eco3)
+  revisions+=(eco3)
+fi
+
+# The sign-off commands, one after another, in the background
+# Each writes its exit code and time to a result file as it ends.
 for config in "${configs[@]}"; do
   rm -f "build/signoff_steps/${config}_command.result"
 done
@@ -72,6 +81,8 @@ step outline make check-outline
 step outline_self_test make check-outline-self-test
 step corridor make check-corridor
 step corridor_self_test make check-corridor-self-test
+step spares make check-spares CHECK_SPARE_REPORT=build/flow/reports/6_spare_cells.txt
+step spares_self_test make check-spares-self-test
 # The timing checks read the flow's extraction of the routed database at
 # each corner (the closure stage writes it; filler adds no wire)
 spef=CHECK_SPEF=build/flow/closure/after_CORNER.spef
@@ -87,13 +98,20 @@ step clock_report make clock-report
 step handoff make handoff-base
 
 # Own steps of each revision, on its database, netlist and extraction
-for revision in eco1 eco2; do
+for revision in "${revisions[@]}"; do
   for check in scan-sim scan-sim-self-test xprop-sim xprop-sim-self-test check-outline check-outline-self-test \
     check-corridor check-corridor-self-test check-port-skew check-port-skew-self-test \
-    check-sram-clock check-sram-clock-self-test handoff; do
-    step "${revision}_${check#check-}" make "$revision-$check"
+    check-sram-clock check-sram-clock-self-test check-spares check-spares-self-test handoff; do
+    step "${revision}_${check#check-}" make "$revision-$check" CHECK_SPARE_REPORT="build/$revision/spare_cells.txt"
   done
 done
+
+# The metal-only revision's new paths and the layers it left as they were
+if [[ " ${revisions[*]} " == *" eco3 "* ]]; then
+  step eco3_paths make eco3-paths
+  step eco3_layers make eco3-layers
+  step eco3_layers_self_test make eco3-layers-self-test
+fi
 
 # Collect the commands
 wait "$commands_pid"

@@ -1,0 +1,541 @@
+# Truncation select revision, in metal only
+
+read_db $::env(ECO_START_DB)
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [$db getTech]
+set dbu [$block getDbUnitsPerMicron]
+set eco_dir $::env(ECO_DIR)
+set threads $::env(THREADS)
+
+# Record the start database
+# Every cell counts here, filler and taps included: the revision adds,
+# removes and moves none.
+proc cell_state {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $cells
+}
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set list {}
+    foreach term [$net getITerms] {
+      lappend list "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    }
+    foreach term [$net getBTerms] {
+      lappend list [$term getName]
+    }
+    dict set pins [$net getName] [lsort $list]
+  }
+  return $pins
+}
+set cells_before [cell_state]
+set pins_before [net_pins]
+puts "eco3: [dict size $cells_before] cells in the start database, filler included"
+
+# Read the spare list
+set spare_cluster [dict create]
+set channel [open $::env(SPARE_LIST)]
+foreach line [split [read $channel] "\n"] {
+  if {$line eq "" || [string index $line 0] eq "#"} continue
+  set words [regexp -all -inline {\S+} $line]
+  foreach name [lrange $words 4 end] {
+    dict set spare_cluster $name [lindex $words 0]
+  }
+}
+close $channel
+puts "eco3: [dict size $spare_cluster] spare cells listed"
+
+# Helpers
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} { return [$term getInst] }
+  }
+  error "eco3: [$net getName] has no driver"
+}
+
+proc unique_inst {prefix} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string equal -length [string length $prefix] $prefix [$inst getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} {
+    error "eco3: [llength $found] cells named $prefix*"
+  }
+  return [lindex $found 0]
+}
+
+proc pin_net {inst pin} {
+  set term [$inst findITerm $pin]
+  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+    error "eco3: [$inst getName]/$pin is not connected"
+  }
+  return [$term getNet]
+}
+
+proc expect_master {inst pattern} {
+  if {![string match $pattern [[$inst getMaster] getName]]} {
+    error "eco3: [$inst getName] is [[$inst getMaster] getName], $pattern expected"
+  }
+}
+
+proc tie_net {name kind} {
+  return [[ord::get_db_block] findNet "[dict get $::spare_cluster $name]_$kind"]
+}
+
+# A spare is free while its inputs sit on its cluster's tie nets and its
+# outputs drive nothing
+proc spare_free {inst} {
+  set name [$inst getName]
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND}} continue
+    set net [$term getNet]
+    set pin [[$term getMTerm] getName]
+    if {[$term isOutputSignal]} {
+      if {$net ne "NULL" && [llength [$net getITerms]] > 1 && $pin ne "Q"} { return 0 }
+    } elseif {$pin in {SCD SCE CLK}} {
+      continue
+    } elseif {$net ne "NULL" && $net ne [tie_net $name low] && $net ne [tie_net $name high]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set taken {}
+proc take_spare {function x y} {
+  global taken spare_cluster
+  set best ""
+  set best_distance 0
+  dict for {name cluster} $spare_cluster {
+    if {![regexp "^spare_c\[0-9\]+_${function}_\[0-9\]+\$" $name] || $name in $taken} continue
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL" || ![spare_free $inst]} continue
+    lassign [centre $inst] sx sy
+    set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco3: no free spare $function left"
+  }
+  lappend taken [$best getName]
+  puts [format "eco3: took %s (%s) %.1f um from its target" [$best getName] [[$best getMaster] getName] \
+    [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
+  return $best
+}
+
+# Connect a pin, clearing dont_touch on the cell and on the nets for the edit
+# and setting it again afterwards
+proc rewire {inst pin net} {
+  set term [$inst findITerm $pin]
+  set old [$term getNet]
+  set marks {}
+  foreach object [list $inst $old $net] {
+    if {$object ne "NULL" && $object ne "" && [$object isDoNotTouch]} {
+      $object setDoNotTouch 0
+      lappend marks $object
+    }
+  }
+  if {$old ne "NULL"} { $term disconnect }
+  if {$net ne ""} { $term connect $net }
+  foreach object $marks { $object setDoNotTouch 1 }
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} { error "eco3: net $name exists" }
+  return $net
+}
+
+# Held layers
+# The revision keeps met4, met5 and the vias above met3 as they are, so a
+# net whose wire it takes off must have none of them.
+set held_layers {met4 met5 via3 via4}
+set held_vias {}
+foreach via [$tech getVias] {
+  foreach box [$via getBoxes] {
+    if {[[$box getTechLayer] getName] in $held_layers} { lappend held_vias [$via getName]; break }
+  }
+}
+proc on_held_layers {net} {
+  global held_layers held_vias
+  set wire [$net getWire]
+  if {$wire eq "NULL"} { return 0 }
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]
+        && [[$decoder getLayer] getName] in $held_layers} {
+      return 1
+    }
+    if {$opcode == $odb::dbWireDecoder_TECH_VIA && [[$decoder getTechVia] getName] in $held_vias} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Find the register file's anchors
+# The CTRL enables load through a mux whose select is the decoded CTRL
+# write, a nor3b of req_addr[2], the upper address compare and the qualified
+# write. Its first two inputs give the CTRL hit of a read.
+set enable [unique_inst {u_regfile/enable\[0\]}]
+set enable_mux [driver_of [pin_net $enable D]]
+expect_master $enable_mux *mux2_*
+set ctrl_write [pin_net $enable_mux S]
+set decode [driver_of $ctrl_write]
+expect_master $decode *nor3b_*
+set hit_a [pin_net $decode A]
+set hit_b [pin_net $decode B]
+set core_reset [pin_net $enable RESET_B]
+set write_data [pin_net [unique_inst {u_apb_bridge/req_wdata\[8\]}] Q]
+set read_data [unique_inst {u_regfile/reg_rdata\[8\]}]
+set read_data_next [pin_net $read_data D]
+puts "eco3: CTRL write [$ctrl_write getName], hit inputs [$hit_a getName] and [$hit_b getName], reset [$core_reset getName], write data [$write_data getName]"
+
+# Find the scaling steps' anchors
+# Each step's saturation select is a mux2i between (bit 20 AND bit 21) and
+# NOR of the same two bits; forcing both mux inputs high clears the select.
+foreach step {i q} {
+  set saturated [$block findNet u_fft/u_scale_$step/saturated]
+  set select [driver_of $saturated]
+  expect_master $select *mux2i_*
+  set low_net [pin_net $select A0]
+  set high_net [pin_net $select A1]
+  set select_net [pin_net $select S]
+  set and_gate [driver_of $low_net]
+  set nor_gate [driver_of $high_net]
+  expect_master $and_gate *and2_*
+  expect_master $nor_gate *nor2_*
+  set top_bits [lsort [list [[pin_net $and_gate A] getName] [[pin_net $and_gate B] getName]]]
+  if {$top_bits ne [lsort [list [[pin_net $nor_gate A] getName] [[pin_net $nor_gate B] getName]]]} {
+    error "eco3: the select inputs of u_scale_$step take different bits"
+  }
+  set round_up [$block findNet u_fft/u_scale_$step/round_up]
+  dict set scale $step [dict create select $select low_net $low_net high_net $high_net select_net $select_net \
+    and_gate $and_gate nor_gate $nor_gate bits $top_bits round_up $round_up round_gate [driver_of $round_up]]
+  puts "eco3: u_scale_$step select [$select getName] on [join $top_bits { and }]"
+}
+
+# Build the CTRL bit
+# The flop keeps Q on its scan chain. Q_N through an inverter gives trunc,
+# which feeds the hold mux, the read data and the scaling steps.
+lassign [centre $enable] ex ey
+set flop [take_spare flop $ex $ey]
+rewire $flop RESET_B $core_reset
+set trunc_n [new_net eco3_trunc_n]
+set trunc [new_net eco3_trunc]
+set trunc_next [new_net eco3_trunc_next]
+rewire $flop Q_N $trunc_n
+lassign [centre $flop] fx fy
+set inverter [take_spare inv $fx $fy]
+rewire $inverter A $trunc_n
+rewire $inverter Y $trunc
+set hold_mux [take_spare mux2 $fx $fy]
+rewire $hold_mux A0 $trunc
+rewire $hold_mux A1 $write_data
+rewire $hold_mux S $ctrl_write
+rewire $hold_mux X $trunc_next
+rewire $flop D $trunc_next
+
+# Read it back in bit 8
+lassign [centre $read_data] rx ry
+set ctrl_hit [new_net eco3_ctrl_hit]
+set hit_gate [take_spare nor2 $rx $ry]
+rewire $hit_gate A $hit_a
+rewire $hit_gate B $hit_b
+rewire $hit_gate Y $ctrl_hit
+set read_next [new_net eco3_read_data_8]
+set read_gate [take_spare a21o $rx $ry]
+rewire $read_gate A1 $ctrl_hit
+rewire $read_gate A2 $trunc
+rewire $read_gate B1 $read_data_next
+rewire $read_gate X $read_next
+rewire $read_data D $read_next
+
+# Carry trunc to the FFT output
+# Repeaters go in at most every 800 um of straight distance, so that each
+# met3 run stays within the antenna rule into a buf_8 input, and the last
+# one drives the local loads.
+lassign [centre [dict get $scale i select]] ix iy
+lassign [centre [dict get $scale q select]] qx qy
+set fft_x [expr {($ix + $qx) / 2}]
+set fft_y [expr {($iy + $qy) / 2}]
+lassign [centre $inverter] sx sy
+set distance [expr {abs($fft_x - $sx) + abs($fft_y - $sy)}]
+set hops [expr {max(1, int(ceil($distance / (800.0 * $dbu))))}]
+set source $trunc
+for {set hop 1} {$hop <= $hops} {incr hop} {
+  set tx [expr {$sx + ($fft_x - $sx) * $hop / $hops}]
+  set ty [expr {$sy + ($fft_y - $sy) * $hop / $hops}]
+  set repeater [take_spare buf8 $tx $ty]
+  set output [new_net eco3_trunc_$hop]
+  rewire $repeater A $source
+  rewire $repeater X $output
+  set source $output
+}
+set trunc_fft $source
+puts [format "eco3: trunc runs %.0f um to the FFT output through %d repeaters" [expr {$distance / double($dbu)}] $hops]
+set trunc_fft_n [new_net eco3_trunc_fft_n]
+set fft_inverter [take_spare inv $fft_x $fft_y]
+rewire $fft_inverter A $trunc_fft
+rewire $fft_inverter Y $trunc_fft_n
+
+# Gate each scaling step
+# The rounding increment gets an AND with trunc_n in series, since its path
+# has over 4 ns of slack. The saturation select is cleared by forcing two of
+# the mux2i's inputs: A0 and A1 high, or S low and A0 high, or S high and A1
+# high. A0 and A1 are rebuilt in one stage each, a21o (bit 20 AND bit 21, OR
+# trunc) and o21ai (NOT (bit 20 OR bit 21) OR trunc), because they lie on the
+# revision's worst path. S takes a gate in series. The pair is the first
+# whose nets have no wire on a held layer, and the replaced gates keep their
+# place with inputs tied low.
+foreach step {i q} {
+  set parts [dict get $scale $step]
+  lassign [dict get $parts bits] bit_a bit_b
+  set bit_a [$block findNet $bit_a]
+  set bit_b [$block findNet $bit_b]
+  foreach net [list $bit_a $bit_b [dict get $parts round_up]] {
+    if {[on_held_layers $net]} { error "eco3: [$net getName] has wire on a held layer" }
+  }
+  set free [dict create]
+  foreach input {low_net high_net select_net} {
+    dict set free $input [expr {![on_held_layers [dict get $parts $input]]}]
+  }
+  if {[dict get $free low_net] && [dict get $free high_net]} {
+    set pair {A0 A1}
+  } elseif {[dict get $free low_net] && [dict get $free select_net]} {
+    set pair {A0 S}
+  } elseif {[dict get $free high_net] && [dict get $free select_net]} {
+    set pair {A1 S}
+  } else {
+    error "eco3: u_scale_$step has no pair of select inputs off the held layers"
+  }
+  puts "eco3: u_scale_$step clears its select through $pair"
+  lassign [centre [dict get $parts select]] mx my
+
+  set raw [new_net eco3_round_up_raw_$step]
+  rewire [dict get $parts round_gate] X $raw
+  lassign [centre [dict get $parts round_gate]] gx gy
+  set gate [take_spare and2 $gx $gy]
+  rewire $gate A $raw
+  rewire $gate B $trunc_fft_n
+  rewire $gate X [dict get $parts round_up]
+
+  if {"A0" in $pair} {
+    set gate [take_spare a21o $mx $my]
+    rewire [dict get $parts and_gate] X ""
+    rewire $gate A1 $bit_a
+    rewire $gate A2 $bit_b
+    rewire $gate B1 $trunc_fft
+    rewire $gate X [dict get $parts low_net]
+    set low [tie_net [$gate getName] low]
+    rewire [dict get $parts and_gate] A $low
+    rewire [dict get $parts and_gate] B $low
+  }
+  if {"A1" in $pair} {
+    set gate [take_spare o21ai $mx $my]
+    rewire [dict get $parts nor_gate] Y ""
+    rewire $gate A1 $bit_a
+    rewire $gate A2 $bit_b
+    rewire $gate B1 $trunc_fft_n
+    rewire $gate Y [dict get $parts high_net]
+    set low [tie_net [$gate getName] low]
+    rewire [dict get $parts nor_gate] A $low
+    rewire [dict get $parts nor_gate] B $low
+  }
+  if {"S" in $pair} {
+    set select [dict get $parts select]
+    set gated [new_net eco3_select_$step]
+    if {"A0" in $pair} {
+      # S low selects A0
+      set gate [take_spare and2 $mx $my]
+      rewire $gate B $trunc_fft_n
+    } else {
+      # S high selects A1
+      set gate [take_spare a21o $mx $my]
+      rewire $gate A2 [tie_net [$gate getName] high]
+      rewire $gate B1 $trunc_fft
+    }
+    rewire $select S $gated
+    rewire $gate [expr {"A0" in $pair ? "A" : "A1"}] [dict get $parts select_net]
+    rewire $gate X $gated
+  }
+}
+
+# Confirm that no cell was added, removed or moved
+set now [cell_state]
+if {$now ne $cells_before} {
+  set changed 0
+  dict for {name state} $now {
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} { incr changed }
+  }
+  error "eco3: $changed cells added, moved or resized"
+}
+
+# Take the wires off every net whose pins changed
+# A changed net's old wire must lie on met1 to met3, since the revision
+# keeps met4 and the vias above met3 as they are.
+set changed {}
+dict for {name pins} [net_pins] {
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+set blocked {}
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[on_held_layers $net]} { lappend blocked $name }
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+set blocked [lsort -unique $blocked]
+if {[llength $blocked] > 0} {
+  error "eco3: [llength $blocked] changed nets have wire on met4 or a via above met3: $blocked"
+}
+set list [open $eco_dir/eco3_changed_nets.txt w]
+puts $list [join $changed "\n"]
+close $list
+puts "eco3: [llength $changed] nets to route: $changed"
+puts "eco3: spares taken: $taken"
+
+# Route, splice and check, connecting spare diodes where a net breaks the
+# antenna rule
+set lefs [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $::env(SRAM_ANTENNA_LEF)]
+set allowed {met1 met2 met3 li1}
+foreach via [$tech getVias] {
+  set layers [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
+  if {[llength [lsearch -all -inline -regexp $layers {^(met4|met5|via3|via4)$}]] == 0} { lappend allowed [$via getName] }
+}
+set rounds 6
+set neighbours {}
+for {set round 1} {$round <= $rounds} {incr round} {
+  write_db $eco_dir/eco3_patched.odb
+  write_def $eco_dir/eco3_patched.def
+  puts "eco3: round $round, routing [llength $changed] nets with every other wire held"
+  if {[catch {exec env ROUTE_DEF=$eco_dir/eco3_patched.def ROUTE_NETS=$eco_dir/eco3_changed_nets.txt \
+      ROUTE_OUT=$eco_dir/eco3_routed.def ROUTE_DRC=$eco_dir/eco3_drc.rpt ROUTE_LEFS=$lefs THREADS=$threads \
+      openroad -python -no_init -exit flow/eco3_route.py > $eco_dir/eco3_route_$round.log 2>@1} message]} {
+    puts [exec tail -n 30 $eco_dir/eco3_route_$round.log]
+    error "eco3: the held-wire route failed: $message"
+  }
+  puts [exec grep {^eco3_route:} $eco_dir/eco3_route_$round.log]
+  if {![file exists $eco_dir/eco3_drc.rpt]} {
+    error "eco3: the route wrote no violation report"
+  }
+  set violations [exec sh -c "grep -c 'violation type' $eco_dir/eco3_drc.rpt || true"]
+  if {$violations > 0} {
+
+    # Route the neighbours in the way again too
+    # With every other wire held, the router cannot push a neighbour aside
+    # (trial on run r12's ECO 2 database: three shorts and spacing misses
+    # with FFT nets beside the scaling steps stayed through 40 iterations).
+    # The other nets that the report names are taken up, when their wire
+    # lies on met1 to met3.
+    set channel [open $eco_dir/eco3_drc.rpt]
+    set report [read $channel]
+    close $channel
+    set added {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
+      if {$name in $changed || $name in $added} continue
+      set net [$block findNet $name]
+      if {$net eq "NULL" || [$net isSpecial] || [on_held_layers $net]} continue
+      lappend added $name
+    }
+    if {[llength $added] == 0 || $round == $rounds} {
+      error "eco3: the route left $violations violations, see $eco_dir/eco3_drc.rpt"
+    }
+    puts "eco3: round $round left $violations violations, routing [llength $added] neighbours again: $added"
+    foreach name $added {
+      odb::dbWire_destroy [[$block findNet $name] getWire]
+      lappend changed $name
+      lappend neighbours $name
+    }
+    set list [open $eco_dir/eco3_changed_nets.txt w]
+    puts $list [join $changed "\n"]
+    close $list
+    continue
+  }
+  if {[catch {exec env SPLICE_DB=$eco_dir/eco3_patched.odb SPLICE_DEF=$eco_dir/eco3_routed.def \
+      SPLICE_NETS=$eco_dir/eco3_changed_nets.txt SPLICE_OUT=$eco_dir/eco3_spliced.odb SPLICE_ALLOWED=$allowed \
+      openroad -python -no_init -exit flow/eco3_splice.py 2>@1} message]} {
+    error "eco3: splicing failed: $message"
+  }
+  puts [lindex [split $message "\n"] end]
+  if {[catch {exec env CHECK_DB=$eco_dir/eco3_spliced.odb CHECK_REPORT=$eco_dir/eco3_antenna.rpt \
+      openroad -no_init -exit flow/eco3_finish.tcl 2>@1} message]} {
+    puts $message
+    error "eco3: the antenna check did not run"
+  }
+  set over [regexp -all -inline -line {^eco3_finish: over (\S+)} $message]
+  set over [lmap {line name} $over {set name}]
+  puts "eco3: round $round, [llength $over] nets over the antenna rule: $over"
+  if {[llength $over] == 0} break
+  if {$round == $rounds} {
+    error "eco3: [llength $over] nets over the antenna rule after the rounds: $over"
+  }
+
+  # Connect a spare diode at the load farthest from the driver
+  foreach name $over {
+    if {$name ni $changed} {
+      error "eco3: $name breaks the antenna rule but is not a changed net"
+    }
+    set net [$block findNet $name]
+    lassign [centre [driver_of $net]] dx dy
+    set far_x $dx
+    set far_y $dy
+    set reach 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      lassign [centre [$term getInst]] lx ly
+      if {abs($lx - $dx) + abs($ly - $dy) > $reach} {
+        set reach [expr {abs($lx - $dx) + abs($ly - $dy)}]
+        set far_x $lx
+        set far_y $ly
+      }
+    }
+    set diode [take_spare diode $far_x $far_y]
+    rewire $diode DIODE $net
+    if {[$diode getName] ni $changed} {
+      foreach kind {low high} {
+        set tie [tie_net [$diode getName] $kind]
+        if {[$tie getName] ni $changed} { lappend changed [$tie getName] }
+      }
+    }
+  }
+  foreach name $changed {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  set list [open $eco_dir/eco3_changed_nets.txt w]
+  puts $list [join $changed "\n"]
+  close $list
+}
+
+# Check the routes of the changed nets
+puts "eco3: checking the routes of [llength $changed] changed nets"
+if {[catch {exec env CHECK_DB=$eco_dir/eco3_spliced.odb CHECK_NETS=$eco_dir/eco3_changed_nets.txt \
+    openroad -python -no_init -exit flow/check_routes.py 2>@1} result]} {
+  puts $result
+  error "eco3: changed nets are not fully routed"
+}
+puts [lindex [split $result "\n"] end]
+if {[catch {exec env CHECK_DB=$eco_dir/eco3_spliced.odb CHECK_REPORT=$eco_dir/eco3_antenna.rpt FINISH_DIR=$eco_dir \
+    openroad -no_init -exit flow/eco3_finish.tcl 2>@1} message]} {
+  puts $message
+  error "eco3: the final views were not written"
+}
+puts "eco3: final: [llength $changed] nets routed, [llength $neighbours] of them neighbours taken up: $neighbours"
+puts "eco3: final: [llength $taken] spares taken, 0 cells added, moved or removed"
