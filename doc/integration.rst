@@ -3,20 +3,22 @@ Salp-PFB integration notes
 
 This note is for you if you place ``salp_pfb`` in the demodulator chip. The
 function is in *Salp-PFB specification* and the ports and registers in
-*Salp-PFB interface*. The block has three revisions, each signed off with its
-own configuration: the base (run f1), ECO 1 with rounding and saturation at the
-FFT output, and ECO 2 on top of it with the sticky saturation flags in STATUS
-(*Revisions* in the specification). ECO 2 is the latest and holds both
-changes. The README says what is signed off and what is open, with the run and
-commit of each figure. ``make handoff`` builds the hand-off views of all three
-revisions from their routed databases.
+*Salp-PFB interface*. The block has three revisions: the base, ECO 1 with
+rounding and saturation at the FFT output, and ECO 2 on top of it with the
+sticky saturation flags in STATUS (*Revisions* in the specification). ECO 2 is
+the latest and holds both changes. Each revision has its own sign-off
+configuration, and all three passed in run r12, the release run of release 1.1
+(commit 574eb34). The README says what is signed off and what is open, with
+the run and commit of each figure. ``make handoff`` builds the hand-off views
+of all three revisions from their routed databases.
 
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle, 3151.68 x 1575.84 um (run f1, the same in every
-revision, since the ECOs keep the outline, pins and pin order), with its long
-edges north and south. The pin order is ``flow/pin_order.cfg``:
+The block is a 2:1 rectangle of 3151.68 x 1575.84 um (run r12) with its long
+edges north and south. The outline is the same in every revision, because the
+ECOs keep the outline, the pins and the pin order. The pin order is
+``flow/pin_order.cfg``:
 
 =======  =============================================================
 Edge     Pins
@@ -35,13 +37,28 @@ Power
 -----
 
 The block's supply pins are its met5 horizontal straps, which are part of the
-chip grid. Connect the chip grid to them on met5. Sign-off gives 122.0 mW at
-the typical corner in run f1, 71.2 mW of it in the nine SRAMs (an estimate,
-from the macro's typical-only view). Its static drop inside the block, 0.70 mV
-(0.04%), is computed with ideal supplies on every met5 strap, not with the
-chip's bumps. The 3% drop limit of the specification is shared between the
-block and the chip grid above it, so agree the split before the chip grid is
-drawn.
+chip grid. Connect the chip grid to them on met5.
+
+Sign-off of run r12 gives each revision's power at the typical corner
+(tt_025C_1v80) on the testbench's workload run. The activity comes from a
+simulation without cell delays, and glitch power is not included. Each SRAM is
+charged with the power of the macro's typical-only Liberty view plus the 5 mW
+per SRAM that the specification assumes, so the power figures are estimates.
+The static drop inside the block is computed at that power with ideal supplies
+on every met5 strap, not with the chip's bumps, and is an estimate as well.
+
+============================  =================  =================  =================
+Figure (run r12, estimates)   Base               ECO 1              ECO 2
+============================  =================  =================  =================
+Power, total                  118.67 mW          118.71 mW          118.75 mW
+Power in the nine SRAMs       71.15 mW           71.15 mW           71.15 mW
+Static drop on VPWR           0.625 mV (0.035%)  0.625 mV (0.035%)  0.625 mV (0.035%)
+Static drop on VGND           0.702 mV (0.039%)  0.702 mV (0.039%)  0.702 mV (0.039%)
+============================  =================  =================  =================
+
+The 3% drop limit of the specification holds on each rail and is shared
+between the block and the chip grid above it. Agree the split before the chip
+grid is drawn.
 
 Clocks and resets
 -----------------

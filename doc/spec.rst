@@ -640,6 +640,153 @@ SIGNOFF PASS with their own configurations. The corridor's track check
 263 met3 tracks free for the bus at every cut line after ECO 1 and 260 after
 ECO 2, against 129 needed.
 
+Spare cells
+^^^^^^^^^^^
+
+From release 1.2 the base carries a fabric of spare cells, so that a change
+of function after its base layers are fixed can be made in metal and via
+layers alone. ECO 1 and ECO 2 still add cells, as before the base layers are
+fixed, and take no spare. ECO 3 is made from spares only.
+
+The mix follows what the block has needed. ECO 1 used 102 logic cells,
+mostly two- and three-input AND-OR and NAND-NOR gates, XOR and XNOR gates and
+one mux2i. ECO 2 used 41 logic cells, nine resettable flip-flops and 26
+repeaters on nets of 1.0 to 1.5 mm. ECO 3 needs a flip-flop, a mux2, a nor2,
+two inverters, two and2, two or three a21o, two o21ai and two or three buf_8.
+Each cluster holds one tie cell, whose high and low outputs tie every input
+of the cluster, and one of three sets:
+
+==============  ============================================================  =====
+Set             Cells                                                         Count
+==============  ============================================================  =====
+regular         2 inv_2, 2 nand2_2, 2 nor2_2, and2_2, a21o_2, a21oi_2,         20
+                o21ai_2, xor2_2, mux2_2, buf_4, buf_8, 2 diode_2, tie and
+                at least 2 sdfrbp_1
+rich            the regular set with every gate twice                         31
+small           2 inv_2, nand2_2, nor2_2, a21o_2, mux2_2, buf_4, 2 diode_2,    12
+                tie and 2 sdfrbp_1
+==============  ============================================================  =====
+
+The buf_8 drives about a millimetre of met3 within the antenna rule (see
+`Soft-decision corridor`_), and the buf_4 a few hundred micrometres. A diode
+added later would change the base layers, so the diodes stand in the
+clusters, tied low, and a metal change connects one to a net that breaks the
+antenna rule. The flip-flop is the resettable scan flop that the design uses
+for its control registers (sdfrbp), whose Q_N output leaves Q on its scan
+chain.
+
+The clusters are placed by query after global placement (``flow/spares.tcl``):
+
+- Every register must lie within 250 um, Manhattan distance between cell
+  centres, of a spare flip-flop on its own clock. Sites on a 10 um grid that
+  keep a 40 by 16.3 um cluster and 10 um of margin clear of the macros, the
+  corridor's regions and leg, the channels between the SRAMs and the ECO boxes
+  are candidates, and a greedy cover takes the site that reaches the most
+  registers not yet reached within 200 um, first for clk_core and then for
+  pclk, preferring sites already taken. The 50 um between the two figures is
+  left for legalization. A site within 100 um of a chosen one is taken only
+  when nothing else reaches a register, and a site that no register needs is
+  dropped again.
+- A cluster that is the nearest of more than 250 clk_core registers is split
+  by a site at least 60 um from every other, so that the fabric is densest
+  where the registers are (FFT, rotator, polyphase FIR).
+- One rich cluster stands at the nearest clear site to each ECO box, beside
+  the FFT output registers and the register file. A change there rewires the
+  earlier ECOs' cells on paths with little slack (see `ECO 3 layout`_).
+- A cluster that is the nearest of fewer than 40 registers holds the small
+  set. Each cluster gets one flip-flop for every 150 registers that it is the
+  nearest of, and two at least, on the clock of those registers (clk_core, or
+  pclk beside the APB bridge).
+
+The gates, the ties and the tie nets are do-not-touch, so that repair never
+sizes or removes them. The flip-flops are left free, with their clock pins on
+their clock's root net, so that the tree builder hangs each on a leaf (a
+do-not-touch flop stops it), and stitching puts them on the scan chains, so
+that a flop that an ECO takes keeps its leaf and its chain place. Repair may
+size a spare flop up for a long scan wire, so any drive of sdfrbp counts as
+the spare. Detailed placement removes the buffers that synthesis left on
+constants, by a named list that remove_buffers would take regardless of
+do-not-touch, so do-not-touch buffers are left out of that list. The tie
+fan-out repair, which gives every other tied input a tie cell of its own,
+skips do-not-touch ties and nets, so every cluster keeps one tie.
+
+On the placed database of run r13 the fabric holds 59 clusters (2 rich, 14
+small) and 1,047 cells, 2.1% of the 50,900 placed cells, with 116 flops on
+clk_core and 2 on pclk. The worst register lies 200.2 um from a clk_core
+spare flop and 194.6 um from a pclk one. The clk_core scan chains hold 792
+flops each, chain 7 holds 77.
+
+``make check-spares`` holds a database to the cluster list that the spare
+stage writes (``3_spare_cells.txt`` among the flow's reports). It fails when a
+cluster or a spare is missing or of another master, when a tie or an unused
+gate is no longer do-not-touch, or when a register lies more than 250 um from
+every unused spare flop of its clock, and it writes the spare report: count by
+type and by cluster, and the spares that the revision uses. It runs on the
+placed database in CI and on each revision's final database in
+``make signoff``. Its self-test deletes a cluster, deletes a spare gate and
+moves a register 1,000 um in memory, and each case must fail.
+
+ECO 3 layout
+^^^^^^^^^^^^
+
+``flow/eco3.tcl`` (``make eco3``) makes ECO 3 on ECO 2's routed database with
+spares only. It adds, removes and moves no cell, filler included, and it
+keeps met4, met5, via3 and via4 as ECO 2 left them, so that the change costs
+the masks of met1 to met3 and the vias below met3 only.
+
+The script takes each spare nearest to the cells that it joins:
+
+- In the register file, a spare flop holds ``trunc``. Its reset pin takes the
+  core reset net of ``enable[0]``, its D a spare mux2 that holds the bit or
+  loads ``req_wdata[8]`` under the CTRL write decode (the select of
+  ``enable[0]``'s load mux), and its Q_N an inverter, whose output is
+  ``trunc``. A spare nor2 of the decode's address inputs gives the CTRL hit of
+  a read, and a spare a21o puts ``trunc`` into bit 8 of ``reg_rdata`` beside
+  ECO 2's term.
+- ``trunc`` runs to the FFT output through spare buf_8 repeaters, one at most
+  every 800 um of straight distance, so that each met3 run stays within the
+  antenna rule into a buf_8 input, and the last repeater and an inverter give
+  ``trunc`` and its complement beside the scaling steps.
+- Each step's rounding increment takes a spare and2 with the complement in
+  series, because that path has over 4 ns of slack. The saturation select is a
+  mux2i of (bit 20 AND bit 21) and NOR of the two bits, on ECO 2's worst path
+  (``u_fft/u_butterfly5/delayed_im[2]`` to ``u_fft/out_q[1]``, +0.081 ns in
+  run r12), where a gate in series costs about 0.2 to 0.3 ns at the slow
+  corner. Its two data inputs are therefore rebuilt in one stage each by a
+  spare a21o (AND OR ``trunc``) and a spare o21ai (NOR OR ``trunc``), which
+  replace ECO 1's and2 and nor2. The replaced gates stay, with their inputs
+  tied low by the cluster's tie. Where a net of that pair has wire on a held
+  layer, the select input S is gated in series instead.
+
+The changed nets are then routed with every other wire held. The script
+writes the patched design as DEF, and a second session reads it, turns every
+other net's wire into special wiring, which the router keeps off, and routes
+the changed nets on met1 to met3 (``flow/eco3_route.py``). Their wiring is then
+spliced into the patched database (``flow/eco3_splice.py``), which fails on a
+wire on any other layer. Where the route leaves a violation against a held
+neighbour, that neighbour is routed again with the changed nets, if its wire
+lies on met1 to met3. Where a changed net breaks the antenna rule, the
+nearest free spare diode to its farthest load joins it and the nets are
+routed again. The layout fails when a changed net had wire on a held layer,
+when a violation or an antenna breach remains after six rounds, or when a
+changed net does not reach every pin.
+
+Incremental routing on the whole database moves wires of nets that a change
+does not touch (release run r9 took a clock-gate feed net onto met3), and ECO
+1 and ECO 2 used met4 for short nets of the scaling step (run r12:
+``u_fft/u_scale_i/eco1_net_54``, 21 um). From release 1.2 both earlier
+revisions take the guides of their changed nets on met1 to met3, so that ECO
+3 finds the nets that it rewires off the held layers.
+
+``signoff/salp_pfb_eco3.toml`` keeps ``ports``, ``pins``, ``pin_order``,
+``outline``, ``clock_tree`` and ``base_layers`` against ECO 2's final
+database and holds met4, met5, via3 and via4 under ``layers``.
+``make eco3-paths`` reports the slack through the scaling steps into the FFT
+output registers and through every new net at both corners, and
+``make eco3-layers`` compares the GDS with ECO 2's layer by layer and fails
+when met4, met5, via3, via4 or any placed cell differs. Its self-test compares
+ECO 2 with ECO 1, which adds cells, and must fail.
+
 ECO sources
 ^^^^^^^^^^^
 

@@ -163,20 +163,18 @@ eco3-paths: build/eco3/extract_slow.spef build/eco3/extract_fast.spef
 	    $(ECO_OPENROAD) flow/eco3_paths.tcl > build/eco3/logs/paths_$$corner.log 2>&1 \
 	    || { tail -n 30 build/eco3/logs/paths_$$corner.log; exit 1; }; \
 	  grep '^eco3_paths:' build/eco3/logs/paths_$$corner.log; \
-	done | tee build/eco3/eco3_paths.rpt
+	done > build/eco3/eco3_paths.rpt; status=$$?; cat build/eco3/eco3_paths.rpt; exit $$status
 
 # GDS layers against revision 2's: met4, met5, via3, via4 and every
-# placement must be as they were, and the comparison of revision 2 with
-# revision 1, which adds cells, must fail
+# placement must be as they were. The self-test adds a box on each held
+# layer of the revision's GDS in turn, in memory, and each must be named,
+# while a box on met3 alone must pass.
 eco3-layers: build/eco3/6_final.gds build/eco2/6_final.gds
-	$(PYTHON_EXE) flow/gds_layers.py build/eco2/6_final.gds build/eco3/6_final.gds | tee build/eco3/eco3_layers.rpt
+	$(PYTHON_EXE) flow/gds_layers.py build/eco2/6_final.gds build/eco3/6_final.gds > build/eco3/eco3_layers.rpt; \
+	  status=$$?; cat build/eco3/eco3_layers.rpt; exit $$status
 
-eco3-layers-self-test: build/eco2/6_final.gds build/eco1/6_final.gds
-	@if $(PYTHON_EXE) flow/gds_layers.py build/eco1/6_final.gds build/eco2/6_final.gds > build/eco3/eco3_layers_self_test.log 2>&1; then \
-	  echo "eco3-layers-self-test: FAILED, revision 2 against revision 1 passed"; exit 1; \
-	else \
-	  tail -n 1 build/eco3/eco3_layers_self_test.log; echo "eco3-layers-self-test: passed, the comparison failed"; \
-	fi
+eco3-layers-self-test: build/eco3/6_final.gds build/eco2/6_final.gds
+	$(PYTHON_EXE) flow/gds_layers.py build/eco2/6_final.gds build/eco3/6_final.gds --self-test
 
 # ---------------------------------------------------------------------------
 # Extraction, own checks and hand-off views of each revision

@@ -442,6 +442,16 @@ foreach net [$block getNets] {
   }
 }
 repair_design -slew_margin 30 -cap_margin 20
+
+# Size the patch for setup with margin
+# A later metal-only revision rebuilds the saturation select's data inputs
+# from spare cells about 70 um away, which cost 0.29 ns at the slow corner on
+# run r12's ECO 2 database (u_scale_q: +0.085 to -0.204 ns). Sizing the
+# patch alone to 1 ns of margin on placement parasitics took u_scale_q from
+# +0.399 to +0.859 ns there (probe on run r12's ECO 1 database: its select
+# mux2i_2 and the repair buffer behind it grew to mux2i_4 and buf_4). Sizing
+# only, since the patch's cells are all that may change.
+repair_timing -setup -setup_margin 1.0 -skip_buffering -skip_gate_cloning -skip_buffer_removal -max_passes 50
 foreach object $touched {
   $object setDoNotTouch 0
 }
@@ -549,10 +559,12 @@ foreach name $rerouted {
 puts "eco1: [llength $rerouted] nets to route"
 # Keep the new wire on met1 to met3
 # A later metal-only revision holds met4 and the vias above met3, so that it
-# can rewire only nets without them. The changed nets take their guides on
-# met1 to met3; in run r12 ECO 1 had put a 21 um net of the scaling step
-# (u_fft/u_scale_i/eco1_net_54) on met4.
-set_routing_layers -signal met1-met3 -clock met3-met4
+# can rewire only nets without them. In run r12 ECO 1 had put a 21 um net of
+# the scaling step (u_fft/u_scale_i/eco1_net_54) on met4. met4 loses all its
+# capacity for the changed nets' guides; a top layer of met3 would stop the
+# router on the SRAM pins, which lie on met4 (GRT-0029, probe on run r12's
+# ECO 1 database).
+set_global_routing_layer_adjustment met4 1.0
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/eco1_congestion.rpt
 
 # Estimate slack and slew through the scaling steps

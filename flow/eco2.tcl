@@ -1152,10 +1152,12 @@ foreach name $rerouted {
 puts "eco2: [llength $rerouted] nets to route"
 # Keep the new wire on met1 to met3
 # A later metal-only revision holds met4 and the vias above met3, so that it
-# can rewire only nets without them. The changed nets take their guides on
-# met1 to met3; in run r12 ECO 1 had put a 21 um net of the scaling step
-# (u_fft/u_scale_i/eco1_net_54) on met4.
-set_routing_layers -signal met1-met3 -clock met3-met4
+# can rewire only nets without them. In run r12 ECO 1 had put a 21 um net of
+# the scaling step (u_fft/u_scale_i/eco1_net_54) on met4. met4 loses all its
+# capacity for the changed nets' guides; a top layer of met3 would stop the
+# router on the SRAM pins, which lie on met4 (GRT-0029, probe on run r12's
+# ECO 1 database).
+set_global_routing_layer_adjustment met4 1.0
 global_route -end_incremental -allow_congestion -congestion_report_file $eco_dir/eco2_congestion.rpt
 
 # Estimate slack through the new flops

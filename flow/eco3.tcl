@@ -264,6 +264,7 @@ rewire $read_gate A2 $trunc
 rewire $read_gate B1 $read_data_next
 rewire $read_gate X $read_next
 rewire $read_data D $read_next
+set hold_pins [list "[$flop getName]/D" "[$read_data getName]/D"]
 
 # Carry trunc to the FFT output
 # Repeaters go in at most every 800 um of straight distance, so that each
@@ -443,7 +444,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     # (trial on run r12's ECO 2 database: three shorts and spacing misses
     # with FFT nets beside the scaling steps stayed through 40 iterations).
     # The other nets that the report names are taken up, when their wire
-    # lies on met1 to met3.
+    # lies on met1 to met3 and they carry no clock.
     set channel [open $eco_dir/eco3_drc.rpt]
     set report [read $channel]
     close $channel
@@ -451,7 +452,7 @@ for {set round 1} {$round <= $rounds} {incr round} {
     foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
       if {$name in $changed || $name in $added} continue
       set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [on_held_layers $net]} continue
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [on_held_layers $net]} continue
       lappend added $name
     }
     if {[llength $added] == 0 || $round == $rounds} {
@@ -482,7 +483,58 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set over [regexp -all -inline -line {^eco3_finish: over (\S+)} $message]
   set over [lmap {line name} $over {set name}]
   puts "eco3: round $round, [llength $over] nets over the antenna rule: $over"
-  if {[llength $over] == 0} break
+  if {[llength $over] == 0} {
+
+    # Check hold into the new flop inputs
+    # trunc launches on an ungated clk_core leaf and reg_rdata[8] loads on the
+    # later access clock, through an inverter and an a21o in one cluster. ECO
+    # 2's flags on the same kind of path read 0.00 ns at the fast corner
+    # without hold buffers. A pin under 0.05 ns at either corner gets a spare
+    # buf_4 in front of it, and the nets are routed again.
+    if {[catch {exec env EXTRACT_DB=$eco_dir/eco3_spliced.odb EXTRACT_SPEF=$eco_dir/eco3_hold_CORNER.spef \
+        openroad -no_init -threads $threads -exit flow/extract.tcl > $eco_dir/eco3_hold_extract.log 2>@1} message]} {
+      error "eco3: extraction for the hold check failed: $message"
+    }
+    set late {}
+    foreach corner {slow fast} {
+      if {[catch {exec env REPORT_DB=$eco_dir/eco3_spliced.odb REPORT_SPEF=$eco_dir/eco3_hold_$corner.spef \
+          REPORT_CORNER=$corner HOLD_PINS=$hold_pins openroad -no_init -threads $threads -exit flow/eco3_hold.tcl 2>@1} message]} {
+        puts $message
+        error "eco3: the hold check did not run"
+      }
+      foreach {line pin slack} [regexp -all -inline -line {^eco3_hold: \S+ (\S+) hold (\S+) setup} $message] {
+        puts "eco3: round $round, $corner corner, $pin hold $slack ns"
+        if {$slack < 0.05 && $pin ni $late} { lappend late $pin }
+      }
+    }
+    if {[llength $late] == 0} break
+    if {$round == $rounds} {
+      error "eco3: hold under 0.05 ns after the rounds at $late"
+    }
+    foreach pin $late {
+      set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+      set pin_name [lindex [split $pin /] end]
+      set net [pin_net $inst $pin_name]
+      lassign [centre $inst] px py
+      set buffer [take_spare buf4 $px $py]
+      set delayed [new_net eco3_hold_[llength $taken]]
+      rewire $buffer A $net
+      rewire $buffer X $delayed
+      rewire $inst $pin_name $delayed
+      foreach name [list [$net getName] [$delayed getName] [[tie_net [$buffer getName] low] getName]] {
+        if {$name ni $changed} { lappend changed $name }
+      }
+      puts "eco3: [$buffer getName] delays $pin"
+    }
+    foreach name $changed {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    set list [open $eco_dir/eco3_changed_nets.txt w]
+    puts $list [join $changed "\n"]
+    close $list
+    continue
+  }
   if {$round == $rounds} {
     error "eco3: [llength $over] nets over the antenna rule after the rounds: $over"
   }
