@@ -349,3 +349,148 @@ its fix signed off all three revisions (record of runs r10 to r12r).
      - Run r10 (clean clone of commit f4bc197, run r9's machine) routed another base than runs r9, r9b and r10b from the same global placement (``3_place_gp.odb`` and ``3_place_stitch.odb`` equal byte for byte): its detailed placement gave ``input7340`` and ``input7341``, two equal west-corridor input buffers, each other's sites, and its detailed route measured 2,509,965 um against 2,509,925 um, with other diode counts in the antenna rounds. ``flow/detail_place.tcl`` added each fence group's cells in the order of ``lsort -unique`` on their object handles, whose text holds a memory address that changes between runs, and the legalizer visits a group's cells in that order. The SRAM clock step of ``flow/cts.tcl`` sorted the capture leaves the same way before taking the latest.
      - Both lists are sorted by instance name (commit 574eb34). The flow's other sorted lists were read (every ``lsort`` in ``flow/``): they hold names or numbers, and the one list of object handles left (an SRAM port's capture clock pins in ``flow/cts.tcl``) is used only for its least lead, which does not depend on the order.
      - Runs r11 and r11b (commit 574eb34, side by side in clean clones on the next build machine): global placement, detailed placement, clock tree, global and detailed route databases equal byte for byte, with the two buffers at r9b's sites. Runs r12 and r12b: every database from global placement to the final base, ECO 1 and ECO 2 equal byte for byte, and the GDS files equal apart from their date fields; r12's detailed route equals r11's (2,509,919 um). Whether the old machine would now give r9b's route was not tested (it was replaced); the new machine's route differs from r9's by 6 um.
+
+Release 1.2
+-----------
+
+Release 1.2 puts a spare-cell fabric into the base, lays out ECO 1 and ECO 2
+again on it, and makes ECO 3 on ECO 2's routed database in metal only
+(specification, *Spare cells*, *ECO 3: truncation select* and *ECO 3
+layout*). The plan was read once for faults before work began, and rows M1
+to M5 are that reading's findings. A trial of ECO 3's layout on run r12's ECO
+2 database, with 23 spare cells placed there by a probe, found rows T1 to T6.
+A reader who had only the requirements and the changed specification then
+tried to break the spare plan and ECO 3, and rows R1 to R13 are that reading's
+cases, with the check made of each. Run r13 is the development build of the
+release 1.2 flow (record of runs r13a to r13r and trial t13). ECO 3 is not
+laid out yet, so the rows that rest on its layout are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - ECO 3's select sits on ECO 2's worst path, the scaling step (``u_fft/u_butterfly5/delayed_im[2]`` to ``u_fft/out_q[1]``, +0.081 ns in run r12), and a spare gate in series costs about 0.2 to 0.3 ns at the slow corner, with no resizing allowed.
+     - The select's two data inputs are rebuilt in one stage each by a spare a21o and o21ai that replace ECO 1's and2 and nor2. Rich clusters stand at the nearest clear site to each ECO box. ECO 1 sizes its own cells to 1 ns of setup margin on placement parasitics. The trial (row T1) put the merged stage at 0.29 ns of cost, and the sizing gained 0.46 ns on run r12's ECO 1 database (probe).
+     - Not yet: ECO 3 is not laid out (run r13, attempts 1 to 3 of its route did not converge). ECO 2 of run r13 signed off at +0.253 ns setup, so the scaling step's slack on it is at least that. Open.
+   * - M2
+     - high
+     - The incremental route moves untouched wires, ECO antenna repair adds diodes, and a jumper goes onto met4, so a held met4 would fail ``frozen``.
+     - The changed nets are routed with every other wire held as special wiring, in a session read from DEF, on met1 to met3, and spliced back; the splice fails on any other layer. Spare buf_8 repeaters at most every 800 um and spare diodes handle the antenna rule. ECO 1 and ECO 2 take met4 out of their changed nets' guides.
+     - The trial routed clean with three neighbours taken up and no net over the antenna rule. On run r13 the held-wire route did not converge in three attempts (record of run r13). Open.
+   * - M3
+     - high
+     - The base flow would delete the spares: detailed placement passes every buffer on a tie to remove_buffers, which takes a named list regardless of do-not-touch, and the tie fan-out repair gives every tied input its own tie.
+     - Do-not-touch buffers stay off the removal list, and the tie repair skips do-not-touch ties and nets. The spare check runs on the placed database in CI and on every revision's final database.
+     - Run r13's detailed placement inserted the same 47 and 330 tie cells as run r12 and kept all 1,047 spares; ``make check-spares`` passed on its placed and final base. CI (clean clone of 4f9654c) ran ``check-spares-ci`` and its self-test.
+   * - M4
+     - medium
+     - A spare flop on a clk_core leaf cannot serve a pclk register, and a distance counted to any flop would hide it.
+     - Spare flops are placed and counted per clock, with pclk flops beside the APB bridge.
+     - ``make check-spares``: on run r13's final base every clk_core register lies within 200.2 um of a clk_core spare flop and every pclk register within 194.6 um of a pclk one, against 250 um.
+   * - M5
+     - medium
+     - ``--release`` allows nothing open, so a target left open after three attempts could not coexist with SIGNOFF PASS for all four revisions.
+     - Two endings: all four revisions pass, or the base, ECO 1 and ECO 2 pass and ECO 3 ends SIGNOFF OPEN with its pending row. ``make signoff`` lays ECO 3 out as a step of its own, so that its failure leaves the other revisions' sign-off running.
+     - ``scripts/run_signoff.sh``; README.
+   * - T1
+     - high
+     - The trial's merged select stage took ``u_scale_q`` from +0.085 to −0.204 ns at the slow corner: 0.10 ns more on ``last_im[21]``'s driver for the wire to the cluster, 0.14 ns in the a21o_2 against ECO 1's and2_0, and 0.05 ns of clock arrival from the probe's own flop on the clock root.
+     - ECO 1 sizes its own cells for setup (row M1).
+     - Run r13's ECO 1 runs the sizing. The slack with ECO 3 in place is not measured, since ECO 3 is not laid out. Open.
+   * - T2
+     - high
+     - In run r12, ECO 1 had put ``u_fft/u_scale_i/eco1_net_54`` (21 um) and the select net on met4, so the trial could clear neither pair of select inputs without changing met4.
+     - ECO 1 and ECO 2 give met4 no capacity for their changed nets' guides. ECO 3 picks the first pair of select inputs whose nets are off the held layers and fails when none is.
+     - Run r13: ECO 1 still put 21 of its 148 changed nets on met4, none of them a net that ECO 3 rewires, so the fix narrows the case and does not close it. Open.
+   * - T3
+     - high
+     - With every other wire held, the router left three violations against FFT nets beside the scaling steps through 40 iterations.
+     - The other nets that the violation report names are routed again with the changed nets, when their wire lies on met1 to met3 and they carry no clock.
+     - The trial routed clean in its third round with three neighbours taken up. On run r13 neither the named nets nor every net within 3 um of a violation, nor 1,732 nets released around the change, gave a clean route. Open.
+   * - T4
+     - medium
+     - Detailed placement's repair sized three spare flops on long scan wires from sdfrbp_1 to sdfrbp_2, and the spare check failed on their masters.
+     - Any drive of sdfrbp counts as the spare flop.
+     - ``make check-spares`` on run r13's placed and final base.
+   * - T5
+     - medium
+     - A top routing layer of met3 stops the global router on the SRAM pins, which lie on met4 (GRT-0029), in the held session and in ECO 1's incremental route.
+     - In the held session, nets without wire are made special too; ECO 1 and ECO 2 take met4's capacity instead of its layer.
+     - The trial and run r13's ECO layouts.
+   * - T6
+     - medium
+     - The held session's Tcl commands ran from Python, whose call returns on an error, so a failed global route went on to a route that wrote no report.
+     - Each command runs under ``catch`` and raises in Python, and the layout fails without a violation report.
+     - The trial.
+   * - R1
+     - high
+     - Gating the select input S alone leaves the chosen data input live, so negative or positive values would saturate with the select at 1.
+     - Checked: the fallback forces two inputs, S low with A0 high or S high with A1 high, which clears the select; the specification now says so. The timing cost of a gate in series on S stands and is measured when the fallback is used.
+     - Not used in run r13 (both steps cleared A0 and A1). ``equiv`` of ECO 3 not run yet.
+   * - R2
+     - high
+     - A base net that ECO 3 taps (core reset, ``req_wdata[8]``, the CTRL decode) may carry met4, and ECO 3 then stops.
+     - Not fixed: routing only the new branch with the net's old wire held is not built. The layout fails with the net's name.
+     - Run r13: none of the base nets that ECO 3 rewires had wire on a held layer. Open.
+   * - R3
+     - high
+     - The gate plan depends on ECO 1's mapping (mux2i with and2 and nor2 inputs) and on net names.
+     - The script checks each named net and the master of each cell that it rewires and stops on a mismatch.
+     - Run r13 found every anchor. No self-test on a renamed copy. Open.
+   * - R4
+     - high
+     - The layer comparison's self-test compared ECO 2 with ECO 1, which differ in placements, so a comparison blind to met4 would pass it.
+     - The self-test adds a box on met4, via3, via4 and met5 of ECO 3's GDS in turn and each must be named; a box on met3 alone must pass.
+     - The self-test passed on run r12's ECO 2 GDS against itself (probe); ``make eco3-layers-self-test`` not run on an ECO 3 GDS yet.
+   * - R5
+     - medium
+     - The spare check's reach case moves a register 1,000 um, which may land near another cluster or off the die; no case covers a tie without do-not-touch or a used flop counted as free.
+     - Not changed: the reach case failed as required on run r13's placed database (1,165.2 um), and the check counts only unused flops for reach.
+     - ``make check-spares-self-test`` in CI. Cases for do-not-touch and used flops open.
+   * - R6
+     - high
+     - ECO 3 gets no scan or crossing check, and the tie of the spare flops' RESET_B is not stated.
+     - ``make signoff`` runs the scan shift and four-state simulations and every own check on ECO 3, sign-off runs ``crossings`` in its configuration, and the specification states RESET_B high with SCD, SCE and CLK left to stitching and the tree.
+     - ``scripts/run_signoff.sh`` and ``signoff/salp_pfb_eco3.toml``; not run, since ECO 3 is not laid out. Open.
+   * - R7
+     - medium
+     - Neighbours routed again get no antenna repair, and a clock net could be one.
+     - The antenna check covers every net, and a net over the rule that is not routed by the revision stops it; clock nets are never taken up. Repair is to the full rule, not 85%.
+     - Not run on a converged route. The 85% margin of the other stages is not applied here. Open.
+   * - R8
+     - medium
+     - The rich cluster's distance to its box is not bounded, and ``round_up``'s slack cites no run.
+     - ``make eco3-paths`` reports every new net and the scaling steps at both corners.
+     - Not run, since ECO 3 is not laid out. No bound on the distance. Open.
+   * - R9
+     - medium
+     - Hold from ``trunc`` on an ungated leaf to ``reg_rdata[8]`` on the later access clock, with no delay cell among the spares.
+     - The layout checks hold at both corners into the new flop inputs and puts a spare buf_4 in front of a pin under 0.05 ns.
+     - The hold step ran on the trial's database (probe); not on run r13, whose route did not converge. Open.
+   * - R10
+     - medium
+     - Wrapping and no flag under the select are not tested beyond the filters' range.
+     - The unit check of the scaling step covers every ``in_value`` with the select at 0 and at 1.
+     - ``eco-model-test`` and ECO 3's bench.
+   * - R11
+     - low
+     - The CTRL hit of a read is an address match without a direction.
+     - Checked: the RTL loads ``reg_rdata`` on every access, writes included, with the CTRL value on a CTRL hit, so the address match is the RTL's term.
+     - ``equiv`` of ECO 3.
+   * - R12
+     - low
+     - The regular set's count read 20 for 19 cells.
+     - Corrected in the specification.
+     - ``python3 scripts/check_docs.py``.
+   * - R13
+     - low
+     - The spares and ECO 3 trace to no requirement.
+     - They are release 1.2's request.
+     - README.

@@ -163,6 +163,29 @@ constraint.
   Clear a disabled beam's flag only after its ``running`` bit reads 0. The
   rules for a clear that meets a new saturation are in the specification
   (*ECO 2: saturation flags*).
+- ECO 3 adds CTRL bit 8 (``trunc``), which selects the base's truncation in
+  place of ECO 1's rounding and saturation, for comparison with a
+  demodulator model written for the base. Change it only while every beam is
+  disabled and its ``running`` bit reads 0. ECO 3 is made from spare cells in
+  metal and via layers only and is not laid out yet, so it has no hand-off
+  views (see *Spare cells*).
+
+Spare cells
+-----------
+
+From release 1.2 the base carries 1,047 spare cells in 59 clusters spread over
+the standard-cell area (run r13; ``runs/r13_spares.png``), clear of the SRAMs,
+the soft-decision corridor and the ECO boxes. Every register lies within
+250 um of a spare flip-flop on its own clock. A cluster holds inverters,
+NAND, NOR, AND, AND-OR, XOR and mux2 gates, a buf_4, a buf_8, two diodes, a
+tie cell and resettable scan flip-flops (sdfrbp), which hang on their
+clock's tree and sit on the scan chains. Two richer clusters stand beside
+the FFT output registers and the register file. A later change of function
+can use them in metal and via layers alone; the specification's *Spare cells*
+lists the sets, and ``make check-spares`` reports which spares a database
+uses. The spares are 2.1% of the placed cells, and with them the base's
+power at the typical corner reads 119.76 mW in run r13r against 118.67 mW in
+run r12 (estimates).
 
 Checking a bit-true model against ECO 1
 ---------------------------------------

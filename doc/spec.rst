@@ -659,10 +659,10 @@ of the cluster, and one of three sets:
 ==============  ============================================================  =====
 Set             Cells                                                         Count
 ==============  ============================================================  =====
-regular         2 inv_2, 2 nand2_2, 2 nor2_2, and2_2, a21o_2, a21oi_2,         20
+regular         2 inv_2, 2 nand2_2, 2 nor2_2, and2_2, a21o_2, a21oi_2,         19
                 o21ai_2, xor2_2, mux2_2, buf_4, buf_8, 2 diode_2, tie and
                 at least 2 sdfrbp_1
-rich            the regular set with every gate twice                         31
+rich            the regular set with every logic gate twice                   31
 small           2 inv_2, nand2_2, nor2_2, a21o_2, mux2_2, buf_4, 2 diode_2,    12
                 tie and 2 sdfrbp_1
 ==============  ============================================================  =====
@@ -698,7 +698,10 @@ The clusters are placed by query after global placement (``flow/spares.tcl``):
   nearest of, and two at least, on the clock of those registers (clk_core, or
   pclk beside the APB bridge).
 
-The gates, the ties and the tie nets are do-not-touch, so that repair never
+Every gate input and each flop's D sit on the cluster's low tie output, and
+each flop's RESET_B on its high output, so that a spare flop never resets.
+Their SCD, SCE and CLK pins are left to stitching and the clock tree. The
+gates, the ties and the tie nets are do-not-touch, so that repair never
 sizes or removes them. The flip-flops are left free, with their clock pins on
 their clock's root net, so that the tree builder hangs each on a leaf (a
 do-not-touch flop stops it), and stitching puts them on the scan chains, so
@@ -714,7 +717,9 @@ On the placed database of run r13 the fabric holds 59 clusters (2 rich, 14
 small) and 1,047 cells, 2.1% of the 50,900 placed cells, with 116 flops on
 clk_core and 2 on pclk. The worst register lies 200.2 um from a clk_core
 spare flop and 194.6 um from a pclk one. The clk_core scan chains hold 792
-flops each, chain 7 holds 77.
+to 793 flops, chain 7 holds 77. The closure's stage check kept its margins
+(slow setup +0.251 ns, fast hold +0.100 ns, clock slew 0.130 ns), and the
+base, ECO 1 and ECO 2 signed off on that build (record of run r13).
 
 ``make check-spares`` holds a database to the cluster list that the spare
 stage writes (``3_spare_cells.txt`` among the flow's reports). It fails when a
@@ -777,6 +782,10 @@ does not touch (release run r9 took a clock-gate feed net onto met3), and ECO
 ``u_fft/u_scale_i/eco1_net_54``, 21 um). From release 1.2 both earlier
 revisions take the guides of their changed nets on met1 to met3, so that ECO
 3 finds the nets that it rewires off the held layers.
+
+On run r13's ECO 2 database the route of ECO 3's 34 changed nets did not
+converge: with every other wire held, each round left violations among the
+nets that it had taken up (record of run r13), so ECO 3 is not laid out yet.
 
 ``signoff/salp_pfb_eco3.toml`` keeps ``ports``, ``pins``, ``pin_order``,
 ``outline``, ``clock_tree`` and ``base_layers`` against ECO 2's final

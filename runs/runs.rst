@@ -113,6 +113,15 @@ r12b   574eb34  as r12 on cores 8 to 14:    +0.186 (4)   0.000   +0.091  0      
                 sign-off commands
 r12r   574eb34  --record on r12b's build,   +0.186 (7)   0.000   +0.102  −           0      as r12              as r12
                 each revision
+r13a   be3ca79  spare fabric, from global   +0.047 (8)   0.000   +0.030  0           −      −                   −
+                placement on r12's build
+                to global route, stopped
+r13    4f9654c  base to GDS with the spare  +0.251 (4)   0.000   +0.100  0           −      51,019 placed (9)   485,490 um2, 45.28%
+                fabric, ECO 1 and ECO 2;
+                ECO 3's route did not
+                converge
+r13r   4f9654c  --record on r13's build,    +0.253 (7)   0.000   +0.100  −           0      as r13              as r13
+                each of three revisions
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -137,7 +146,7 @@ estimated from the global route. The run stopped before any extraction.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r12_release.rst`` (r10 to
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r12_release.rst`` (r10 to
 r12r). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.
