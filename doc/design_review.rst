@@ -358,12 +358,14 @@ again on it, and makes ECO 3 on ECO 2's routed database in metal only
 (specification, *Spare cells*, *ECO 3: truncation select* and *ECO 3
 layout*). The plan was read once for faults before work began, and rows M1
 to M5 are that reading's findings. A trial of ECO 3's layout on run r12's ECO
-2 database, with 23 spare cells placed there by a probe, found rows T1 to T6.
+2 database, with 23 spare cells placed there by a probe, found rows T1 to T6,
+and run r13 rows T7 and T8.
 A reader who had only the requirements and the changed specification then
 tried to break the spare plan and ECO 3, and rows R1 to R13 are that reading's
 cases, with the check made of each. Run r13 is the development build of the
-release 1.2 flow (record of runs r13a to r13r and trial t13). ECO 3 is not
-laid out yet, so the rows that rest on its layout are open.
+release 1.2 flow (record of runs r13a to r13r and trial t13). Its ECO 3
+layout is not equivalent to the RTL (row T7), so the rows that rest on a
+correct ECO 3 stay open.
 
 .. list-table::
    :header-rows: 1
@@ -378,12 +380,12 @@ laid out yet, so the rows that rest on its layout are open.
      - high
      - ECO 3's select sits on ECO 2's worst path, the scaling step (``u_fft/u_butterfly5/delayed_im[2]`` to ``u_fft/out_q[1]``, +0.081 ns in run r12), and a spare gate in series costs about 0.2 to 0.3 ns at the slow corner, with no resizing allowed.
      - The select's two data inputs are rebuilt in one stage each by a spare a21o and o21ai that replace ECO 1's and2 and nor2. Rich clusters stand at the nearest clear site to each ECO box. ECO 1 sizes its own cells to 1 ns of setup margin on placement parasitics. The trial (row T1) put the merged stage at 0.29 ns of cost, and the sizing gained 0.46 ns on run r12's ECO 1 database (probe).
-     - Not yet: ECO 3 is not laid out (run r13, attempts 1 to 3 of its route did not converge). ECO 2 of run r13 signed off at +0.253 ns setup, so the scaling step's slack on it is at least that. Open.
+     - Run r13: with ECO 3 in place the scaling steps hold +0.038 ns (``u_scale_i``) and +0.161 ns (``u_scale_q``) of setup at the slow corner on the flow's extraction, and sign-off's ``slack`` passes; ``equiv`` fails (row T7), so the figure is not yet of a correct layout. Open.
    * - M2
      - high
      - The incremental route moves untouched wires, ECO antenna repair adds diodes, and a jumper goes onto met4, so a held met4 would fail ``frozen``.
      - The changed nets are routed with every other wire held as special wiring, in a session read from DEF, on met1 to met3, and spliced back; the splice fails on any other layer. Spare buf_8 repeaters at most every 800 um and spare diodes handle the antenna rule. ECO 1 and ECO 2 take met4 out of their changed nets' guides.
-     - The trial routed clean with three neighbours taken up and no net over the antenna rule. On run r13 the held-wire route did not converge in three attempts (record of run r13). Open.
+     - On run r13 the held-wire route did not converge in three attempts; the incremental route with the other nets' guides taken off routed clean, changed no wire on a held layer, and one spare diode mended ``eco3_trunc``. ``frozen`` (``base_layers``, ``layers``) and ``make eco3-layers`` with its self-test pass (record of run r13).
    * - M3
      - high
      - The base flow would delete the spares: detailed placement passes every buffer on a tie to remove_buffers, which takes a named list regardless of do-not-touch, and the tie fan-out repair gives every tied input its own tie.
@@ -403,7 +405,7 @@ laid out yet, so the rows that rest on its layout are open.
      - high
      - The trial's merged select stage took ``u_scale_q`` from +0.085 to −0.204 ns at the slow corner: 0.10 ns more on ``last_im[21]``'s driver for the wire to the cluster, 0.14 ns in the a21o_2 against ECO 1's and2_0, and 0.05 ns of clock arrival from the probe's own flop on the clock root.
      - ECO 1 sizes its own cells for setup (row M1).
-     - Run r13's ECO 1 runs the sizing. The slack with ECO 3 in place is not measured, since ECO 3 is not laid out. Open.
+     - Run r13: ``u_scale_q`` +0.161 ns with ECO 3 in place against the trial's −0.204 ns; ``u_scale_i`` is now the least at +0.038 ns.
    * - T2
      - high
      - In run r12, ECO 1 had put ``u_fft/u_scale_i/eco1_net_54`` (21 um) and the select net on met4, so the trial could clear neither pair of select inputs without changing met4.
@@ -413,7 +415,7 @@ laid out yet, so the rows that rest on its layout are open.
      - high
      - With every other wire held, the router left three violations against FFT nets beside the scaling steps through 40 iterations.
      - The other nets that the violation report names are routed again with the changed nets, when their wire lies on met1 to met3 and they carry no clock.
-     - The trial routed clean in its third round with three neighbours taken up. On run r13 neither the named nets nor every net within 3 um of a violation, nor 1,732 nets released around the change, gave a clean route. Open.
+     - The trial routed clean in its third round with three neighbours taken up. On run r13 neither the named nets nor every net within 3 um of a violation, nor 1,732 nets released around the change, gave a clean route, and the held-wire session was replaced by the incremental route (row M2).
    * - T4
      - medium
      - Detailed placement's repair sized three spare flops on long scan wires from sdfrbp_1 to sdfrbp_2, and the spare check failed on their masters.
@@ -458,7 +460,7 @@ laid out yet, so the rows that rest on its layout are open.
      - high
      - ECO 3 gets no scan or crossing check, and the tie of the spare flops' RESET_B is not stated.
      - ``make signoff`` runs the scan shift and four-state simulations and every own check on ECO 3, sign-off runs ``crossings`` in its configuration, and the specification states RESET_B high with SCD, SCE and CLK left to stitching and the tree.
-     - ``scripts/run_signoff.sh`` and ``signoff/salp_pfb_eco3.toml``; not run, since ECO 3 is not laid out. Open.
+     - Run r13: the scan shift and four-state simulations of ECO 3's netlist and sign-off's ``crossings`` pass.
    * - R7
      - medium
      - Neighbours routed again get no antenna repair, and a clock net could be one.
@@ -468,12 +470,12 @@ laid out yet, so the rows that rest on its layout are open.
      - medium
      - The rich cluster's distance to its box is not bounded, and ``round_up``'s slack cites no run.
      - ``make eco3-paths`` reports every new net and the scaling steps at both corners.
-     - Not run, since ECO 3 is not laid out. No bound on the distance. Open.
+     - ``make eco3-paths`` on run r13. No bound on the distance. Open.
    * - R9
      - medium
      - Hold from ``trunc`` on an ungated leaf to ``reg_rdata[8]`` on the later access clock, with no delay cell among the spares.
      - The layout checks hold at both corners into the new flop inputs and puts a spare buf_4 in front of a pin under 0.05 ns.
-     - The hold step ran on the trial's database (probe); not on run r13, whose route did not converge. Open.
+     - Run r13: +0.459 and +0.416 ns of hold at the fast corner at the flop's D and ``reg_rdata[8]``, so no buf_4 went in; sign-off's ``slack`` passes.
    * - R10
      - medium
      - Wrapping and no flag under the select are not tested beyond the filters' range.
@@ -494,3 +496,13 @@ laid out yet, so the rows that rest on its layout are open.
      - The spares and ECO 3 trace to no requirement.
      - They are release 1.2's request.
      - README.
+   * - T7
+     - high
+     - Run r13's ECO 3 layouts differ from the RTL under the select. Gating the named net ``round_up`` left the output rounding, since ECO 1's mapping uses bit 3 of the step's input in three more cells; with bit 3 gated at every pin of the step, bit 15 of ``out_i`` and ``out_q`` still comes out wrong (``gatesim``: ``q -7894`` for ``24874``), since the mapping computes the output bits from bits 20 and 21 apart from the forced mux2i.
+     - Not fixed. Gating the step's inputs (bit 3 low, bits 20 and 21 to bit 19 through spare mux2 cells) gives the RTL's function whatever the mapping, at the cost of a gate in series on the critical bits.
+     - Sign-off's ``equiv`` and ``gatesim`` of ECO 3 fail in run r13r. Open.
+   * - T8
+     - high
+     - The spares cost the base its SRAM read-capture lead: on run r13's base ``make check-sram-clock`` fails at four ports at the fast corner (worst −0.033 ns at ``u_phase`` port 1) and at one at the slow corner, against +0.004 ns in run r12.
+     - Not fixed. The clock tree's SRAM step must be held to the lead again with the spare flops among the sinks.
+     - ``make check-sram-clock`` on run r13's base and ECO 3. Open.

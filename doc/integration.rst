@@ -167,8 +167,8 @@ constraint.
   place of ECO 1's rounding and saturation, for comparison with a
   demodulator model written for the base. Change it only while every beam is
   disabled and its ``running`` bit reads 0. ECO 3 is made from spare cells in
-  metal and via layers only and is not laid out yet, so it has no hand-off
-  views (see *Spare cells*).
+  metal and via layers only. Its layout of run r13 is not signed off, so it
+  has no hand-off views yet (see *Spare cells*).
 
 Spare cells
 -----------

@@ -752,8 +752,12 @@ The script takes each spare nearest to the cells that it joins:
   every 800 um of straight distance, so that each met3 run stays within the
   antenna rule into a buf_8 input, and the last repeater and an inverter give
   ``trunc`` and its complement beside the scaling steps.
-- Each step's rounding increment takes a spare and2 with the complement in
-  series, because that path has over 4 ns of slack. The saturation select is a
+- Bit 3 of each step's input reaches every cell of the step through a spare
+  and2 with the complement, because that path has over 4 ns of slack. The
+  increment is 0 while bit 3 is 0, however the mapping spreads it: ECO 1's
+  mapping uses bit 3 in three cells beside ``round_up``, so gating the named
+  net alone left the output rounding under the select (run r13, ``equiv``
+  and ``gatesim``). The saturation select is a
   mux2i of (bit 20 AND bit 21) and NOR of the two bits, on ECO 2's worst path
   (``u_fft/u_butterfly5/delayed_im[2]`` to ``u_fft/out_q[1]``, +0.081 ns in
   run r12), where a gate in series costs about 0.2 to 0.3 ns at the slow
@@ -763,29 +767,42 @@ The script takes each spare nearest to the cells that it joins:
   tied low by the cluster's tie. Where a net of that pair has wire on a held
   layer, the select input S is gated in series instead.
 
-The changed nets are then routed with every other wire held. The script
-writes the patched design as DEF, and a second session reads it, turns every
-other net's wire into special wiring, which the router keeps off, and routes
-the changed nets on met1 to met3 (``flow/eco3_route.py``). Their wiring is then
-spliced into the patched database (``flow/eco3_splice.py``), which fails on a
-wire on any other layer. Where the route leaves a violation against a held
-neighbour, that neighbour is routed again with the changed nets, if its wire
-lies on met1 to met3. Where a changed net breaks the antenna rule, the
-nearest free spare diode to its farthest load joins it and the nets are
-routed again. The layout fails when a changed net had wire on a held layer,
-when a violation or an antenna breach remains after six rounds, or when a
-changed net does not reach every pin.
+The changed nets are then routed incrementally on the whole database. Their
+global route gives met4 no capacity, and the detailed route takes met1 to
+met3 and the guides of the changed nets alone, so that it routes those nets
+and leaves every other wire where it is. The script records every net's wire
+on met4, met5, via3 and via4 before the change and compares it after each
+route. Where a net breaks the antenna rule, the nearest free spare diode to
+its farthest load joins it, and where a new flop input has less than 0.05 ns
+of hold at either corner on the route's own extraction, a spare buf_4 is put
+in front of it. The nets are then routed again. The layout fails when a
+changed net had wire on a held layer, when the route leaves a violation or
+changes a held layer, when an antenna breach or a hold miss remains after
+four rounds, or when a changed net does not reach every pin.
+
+Other routes were tried on run r13's ECO 2 database and dropped (record of
+run r13). With every other wire held as special wiring in a session read
+from DEF, as the tool's notes describe, the route left violations among the
+nets that it had to take up in the dense FFT area, more in each round. With
+the other nets' guides kept, a top layer of met3 stops the router on them
+(DRT-0155), and the retry that first takes off nets with a pin on a tile
+border moved one such net's met4 wire.
 
 Incremental routing on the whole database moves wires of nets that a change
 does not touch (release run r9 took a clock-gate feed net onto met3), and ECO
 1 and ECO 2 used met4 for short nets of the scaling step (run r12:
 ``u_fft/u_scale_i/eco1_net_54``, 21 um). From release 1.2 both earlier
-revisions take the guides of their changed nets on met1 to met3, so that ECO
-3 finds the nets that it rewires off the held layers.
+revisions take met4's capacity out of their changed nets' guides, which in
+run r13 still left 21 of ECO 1's 148 changed nets with met4 wire, none of
+them a net that ECO 3 rewires.
 
-On run r13's ECO 2 database the route of ECO 3's 34 changed nets did not
-converge: with every other wire held, each round left violations among the
-nets that it had taken up (record of run r13), so ECO 3 is not laid out yet.
+In run r13 this layout kept every held layer and cell and met setup at the
+slow corner (+0.038 ns through ``u_scale_i``), but sign-off's ``equiv`` and
+``gatesim`` found bit 15 of the outputs wrong under the select: ECO 1's
+mapping computes the output bits from bits 20 and 21 apart from the mux2i.
+Gating the step's inputs (bit 3 low, bits 20 and 21 to bit 19) would give
+the RTL's function whatever the mapping, at the cost of a gate in series on
+the critical bits. ECO 3 is not signed off (record of run r13).
 
 ``signoff/salp_pfb_eco3.toml`` keeps ``ports``, ``pins``, ``pin_order``,
 ``outline``, ``clock_tree`` and ``base_layers`` against ECO 2's final

@@ -142,7 +142,7 @@ SPARE_LIST := $(REPORTS)/3_spare_cells.txt
 $(SPARE_LIST): $(FLOW_DIR)/3_place_spares.odb
 	@test -s $@
 
-$(eval $(call stamp,eco3_layout,build/eco2/6_final.odb $(SPARE_LIST) flow/eco3.tcl flow/eco3_route.py flow/eco3_splice.py flow/eco3_wires.py flow/eco3_finish.tcl flow/check_routes.py $(SRAM_ANTENNA_LEF),eco_threads=$(ECO_THREADS)))
+$(eval $(call stamp,eco3_layout,build/eco2/6_final.odb $(SPARE_LIST) flow/eco3.tcl flow/eco3_hold.tcl flow/eco3_finish.tcl flow/extract.tcl flow/detail_route_retry.tcl flow/check_routes.py $(SRAM_ANTENNA_LEF) $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) constraints/func.sdc,eco_threads=$(ECO_THREADS)))
 build/eco3/6_final.odb: $(STAMPS)/eco3_layout.sha256 $(SRAM_ANTENNA_LEF)
 	$(call eco_layout,eco3,ECO_START_DB=build/eco2/6_final.odb SPARE_LIST=$(SPARE_LIST) ECO_DIR=build/eco3)
 

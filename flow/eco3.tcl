@@ -7,6 +7,10 @@ set tech [$db getTech]
 set dbu [$block getDbUnitsPerMicron]
 set eco_dir $::env(ECO_DIR)
 set threads $::env(THREADS)
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+source flow/detail_route_retry.tcl
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
+set_thread_count $threads
 
 # Record the start database
 # Every cell counts here, filler and taps included: the revision adds,
@@ -187,6 +191,43 @@ proc on_held_layers {net} {
   return 0
 }
 
+# Record every net's wire on the held layers
+# The change is routed incrementally on the whole database, which moves
+# wires of nets that it leaves alone, so the held layers are compared with
+# this record after each route.
+proc held_wiring {} {
+  global held_layers held_vias
+  set record [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    set items {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set point {}
+    set held_path 0
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set layer [[$decoder getLayer] getName]
+        set held_path [expr {$layer in $held_layers}]
+      } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [$decoder getPoint] 0 1]
+        if {$held_path} { lappend items "$layer $point" }
+      } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+        set via [[$decoder getTechVia] getName]
+        if {$via in $held_vias} { lappend items "$via $point" }
+        set layer ""
+        set held_path 0
+      }
+    }
+    if {[llength $items] > 0} { dict set record [$net getName] [lsort $items] }
+  }
+  return $record
+}
+set held_before [held_wiring]
+puts "eco3: [dict size $held_before] nets have wire on the held layers"
+global_route -start_incremental -allow_congestion
+
 # Find the register file's anchors
 # The CTRL enables load through a mux whose select is the decoded CTRL
 # write, a nor3b of req_addr[2], the upper address compare and the qualified
@@ -295,8 +336,12 @@ rewire $fft_inverter A $trunc_fft
 rewire $fft_inverter Y $trunc_fft_n
 
 # Gate each scaling step
-# The rounding increment gets an AND with trunc_n in series, since its path
-# has over 4 ns of slack. The saturation select is cleared by forcing two of
+# Bit 3 of the step's input gets an AND with trunc_n in series, at every pin
+# of the step, since its path has over 4 ns of slack. The increment is a
+# function of bit 3 that is 0 while bit 3 is 0, and the mapping uses bit 3
+# in three cells beside the named round_up (gating round_up alone left
+# out_i and out_q rounding under the select in run r13: equiv and gatesim
+# failed). The saturation select is cleared by forcing two of
 # the mux2i's inputs: A0 and A1 high, or S low and A0 high, or S high and A1
 # high. A0 and A1 are rebuilt in one stage each, a21o (bit 20 AND bit 21, OR
 # trunc) and o21ai (NOT (bit 20 OR bit 21) OR trunc), because they lie on the
@@ -327,13 +372,24 @@ foreach step {i q} {
   puts "eco3: u_scale_$step clears its select through $pair"
   lassign [centre [dict get $parts select]] mx my
 
-  set raw [new_net eco3_round_up_raw_$step]
-  rewire [dict get $parts round_gate] X $raw
+  set bit_3 [$block findNet [string map {"\\\[20\\\]" "\\\[3\\\]"} [$bit_a getName]]]
+  if {$bit_3 eq "NULL" || [on_held_layers $bit_3]} {
+    error "eco3: bit 3 of u_scale_$step is not a net off the held layers"
+  }
+  set gated_bit [new_net eco3_bit_3_$step]
+  set loads {}
+  foreach term [$bit_3 getITerms] {
+    if {[string match "u_fft/u_scale_$step/*" [[$term getInst] getName]]} { lappend loads $term }
+  }
   lassign [centre [dict get $parts round_gate]] gx gy
   set gate [take_spare and2 $gx $gy]
-  rewire $gate A $raw
+  rewire $gate A $bit_3
   rewire $gate B $trunc_fft_n
-  rewire $gate X [dict get $parts round_up]
+  rewire $gate X $gated_bit
+  foreach term $loads {
+    rewire [$term getInst] [[$term getMTerm] getName] $gated_bit
+  }
+  puts "eco3: u_scale_$step takes bit 3 of [$bit_3 getName] through [$gate getName] at [llength $loads] pins"
 
   if {"A0" in $pair} {
     set gate [take_spare a21o $mx $my]
@@ -389,115 +445,82 @@ if {$now ne $cells_before} {
 # Take the wires off every net whose pins changed
 # A changed net's old wire must lie on met1 to met3, since the revision
 # keeps met4 and the vias above met3 as they are.
-set changed {}
-dict for {name pins} [net_pins] {
-  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
-    lappend changed $name
+proc changed_nets {} {
+  global pins_before
+  set names {}
+  dict for {name pins} [net_pins] {
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} { lappend names $name }
   }
+  return $names
 }
+set changed [changed_nets]
 set blocked {}
 foreach name $changed {
   set net [$block findNet $name]
   if {[on_held_layers $net]} { lappend blocked $name }
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
-set blocked [lsort -unique $blocked]
 if {[llength $blocked] > 0} {
   error "eco3: [llength $blocked] changed nets have wire on met4 or a via above met3: $blocked"
 }
-set list [open $eco_dir/eco3_changed_nets.txt w]
-puts $list [join $changed "\n"]
-close $list
 puts "eco3: [llength $changed] nets to route: $changed"
 puts "eco3: spares taken: $taken"
 
-# Route, splice and check, connecting spare diodes where a net breaks the
-# antenna rule
-set lefs [list $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-  $::env(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $::env(SRAM_ANTENNA_LEF)]
-set allowed {met1 met2 met3 li1}
-foreach via [$tech getVias] {
-  set layers [lmap box [$via getBoxes] {[$box getTechLayer] getName}]
-  if {[llength [lsearch -all -inline -regexp $layers {^(met4|met5|via3|via4)$}]] == 0} { lappend allowed [$via getName] }
-}
-set rounds 6
-set neighbours {}
+# Route incrementally and check the held layers, antennas and hold
+# met4 gets no capacity for the changed nets' guides. The detailed route
+# takes met1 to met3 and the guides of the changed nets alone, so that it
+# routes them and leaves every other wire where it is: in run r13, with every
+# other wire held as special wiring in a session of its own, the route did
+# not converge in three attempts; with the other nets' guides kept, the top
+# layer of met3 stopped the router on them (DRT-0155); and the retry that
+# takes tile-border pin nets off moved one such net's met4 wire. A net over
+# the antenna rule gets the nearest free spare diode, and a new flop input
+# under 0.05 ns of hold a spare buf_4, and the nets are routed again.
+set_global_routing_layer_adjustment met4 1.0
+set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
-  write_db $eco_dir/eco3_patched.odb
-  write_def $eco_dir/eco3_patched.def
-  puts "eco3: round $round, routing [llength $changed] nets with every other wire held"
-  if {[catch {exec env ROUTE_DEF=$eco_dir/eco3_patched.def ROUTE_NETS=$eco_dir/eco3_changed_nets.txt \
-      ROUTE_OUT=$eco_dir/eco3_routed.def ROUTE_DRC=$eco_dir/eco3_drc.rpt ROUTE_LEFS=$lefs THREADS=$threads \
-      openroad -python -no_init -exit flow/eco3_route.py > $eco_dir/eco3_route_$round.log 2>@1} message]} {
-    puts [exec tail -n 30 $eco_dir/eco3_route_$round.log]
-    error "eco3: the held-wire route failed: $message"
+  global_route -end_incremental -allow_congestion
+  foreach net [$block getNets] {
+    if {[$net getName] ni $changed} { $net clearGuides }
   }
-  puts [exec grep {^eco3_route:} $eco_dir/eco3_route_$round.log]
-  if {![file exists $eco_dir/eco3_drc.rpt]} {
-    error "eco3: the route wrote no violation report"
-  }
+  set_routing_layers -signal met1-met3 -clock met3-met4
+  detailed_route -output_drc $eco_dir/eco3_drc.rpt -verbose 1
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
   set violations [exec sh -c "grep -c 'violation type' $eco_dir/eco3_drc.rpt || true"]
   if {$violations > 0} {
+    error "eco3: round $round, the route left $violations violations, see $eco_dir/eco3_drc.rpt"
+  }
 
-    # Route the neighbours in the way again too
-    # With every other wire held, the router cannot push a neighbour aside
-    # (trial on run r12's ECO 2 database: three shorts and spacing misses
-    # with FFT nets beside the scaling steps stayed through 40 iterations).
-    # The other nets that the report names are taken up, when their wire
-    # lies on met1 to met3 and they carry no clock.
-    set channel [open $eco_dir/eco3_drc.rpt]
-    set report [read $channel]
-    close $channel
-    set added {}
-    foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-      if {$name in $changed || $name in $added} continue
-      set net [$block findNet $name]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [on_held_layers $net]} continue
-      lappend added $name
-    }
-    if {[llength $added] == 0 || $round == $rounds} {
-      error "eco3: the route left $violations violations, see $eco_dir/eco3_drc.rpt"
-    }
-    puts "eco3: round $round left $violations violations, routing [llength $added] neighbours again: $added"
-    foreach name $added {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-      lappend changed $name
-      lappend neighbours $name
-    }
-    set list [open $eco_dir/eco3_changed_nets.txt w]
-    puts $list [join $changed "\n"]
-    close $list
-    continue
+  # Compare the held layers
+  set held_after [held_wiring]
+  set moved {}
+  foreach name [lsort -unique [concat [dict keys $held_before] [dict keys $held_after]]] {
+    set before [expr {[dict exists $held_before $name] ? [dict get $held_before $name] : {}}]
+    set after [expr {[dict exists $held_after $name] ? [dict get $held_after $name] : {}}]
+    if {$before ne $after} { lappend moved $name }
   }
-  if {[catch {exec env SPLICE_DB=$eco_dir/eco3_patched.odb SPLICE_DEF=$eco_dir/eco3_routed.def \
-      SPLICE_NETS=$eco_dir/eco3_changed_nets.txt SPLICE_OUT=$eco_dir/eco3_spliced.odb SPLICE_ALLOWED=$allowed \
-      openroad -python -no_init -exit flow/eco3_splice.py 2>@1} message]} {
-    error "eco3: splicing failed: $message"
+  puts "eco3: round $round, [llength $moved] nets changed on the held layers: [lrange $moved 0 19]"
+  if {[llength $moved] > 0} {
+    error "eco3: the route changed wire on met4 or a via above met3 on [llength $moved] nets"
   }
-  puts [lindex [split $message "\n"] end]
-  if {[catch {exec env CHECK_DB=$eco_dir/eco3_spliced.odb CHECK_REPORT=$eco_dir/eco3_antenna.rpt \
-      openroad -no_init -exit flow/eco3_finish.tcl 2>@1} message]} {
-    puts $message
-    error "eco3: the antenna check did not run"
-  }
-  set over [regexp -all -inline -line {^eco3_finish: over (\S+)} $message]
-  set over [lmap {line name} $over {set name}]
+
+  # List the nets over the antenna rule
+  check_antennas -report_file $eco_dir/eco3_antenna.rpt
+  set channel [open $eco_dir/eco3_antenna.rpt]
+  set over [lsort -unique [lmap {line name} [regexp -all -inline -line {^Net: (\S+)} [read $channel]] {set name}]]
+  close $channel
   puts "eco3: round $round, [llength $over] nets over the antenna rule: $over"
-  if {[llength $over] == 0} {
 
-    # Check hold into the new flop inputs
-    # trunc launches on an ungated clk_core leaf and reg_rdata[8] loads on the
-    # later access clock, through an inverter and an a21o in one cluster. ECO
-    # 2's flags on the same kind of path read 0.00 ns at the fast corner
-    # without hold buffers. A pin under 0.05 ns at either corner gets a spare
-    # buf_4 in front of it, and the nets are routed again.
-    if {[catch {exec env EXTRACT_DB=$eco_dir/eco3_spliced.odb EXTRACT_SPEF=$eco_dir/eco3_hold_CORNER.spef \
+  # Check hold into the new flop inputs
+  set late {}
+  if {[llength $over] == 0} {
+    write_db $eco_dir/eco3_routed.odb
+    if {[catch {exec env EXTRACT_DB=$eco_dir/eco3_routed.odb EXTRACT_SPEF=$eco_dir/eco3_hold_CORNER.spef \
         openroad -no_init -threads $threads -exit flow/extract.tcl > $eco_dir/eco3_hold_extract.log 2>@1} message]} {
       error "eco3: extraction for the hold check failed: $message"
     }
-    set late {}
     foreach corner {slow fast} {
-      if {[catch {exec env REPORT_DB=$eco_dir/eco3_spliced.odb REPORT_SPEF=$eco_dir/eco3_hold_$corner.spef \
+      if {[catch {exec env REPORT_DB=$eco_dir/eco3_routed.odb REPORT_SPEF=$eco_dir/eco3_hold_$corner.spef \
           REPORT_CORNER=$corner HOLD_PINS=$hold_pins openroad -no_init -threads $threads -exit flow/eco3_hold.tcl 2>@1} message]} {
         puts $message
         error "eco3: the hold check did not run"
@@ -507,43 +530,15 @@ for {set round 1} {$round <= $rounds} {incr round} {
         if {$slack < 0.05 && $pin ni $late} { lappend late $pin }
       }
     }
-    if {[llength $late] == 0} break
-    if {$round == $rounds} {
-      error "eco3: hold under 0.05 ns after the rounds at $late"
-    }
-    foreach pin $late {
-      set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
-      set pin_name [lindex [split $pin /] end]
-      set net [pin_net $inst $pin_name]
-      lassign [centre $inst] px py
-      set buffer [take_spare buf4 $px $py]
-      set delayed [new_net eco3_hold_[llength $taken]]
-      rewire $buffer A $net
-      rewire $buffer X $delayed
-      rewire $inst $pin_name $delayed
-      foreach name [list [$net getName] [$delayed getName] [[tie_net [$buffer getName] low] getName]] {
-        if {$name ni $changed} { lappend changed $name }
-      }
-      puts "eco3: [$buffer getName] delays $pin"
-    }
-    foreach name $changed {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    }
-    set list [open $eco_dir/eco3_changed_nets.txt w]
-    puts $list [join $changed "\n"]
-    close $list
-    continue
   }
+  if {[llength $over] == 0 && [llength $late] == 0} break
   if {$round == $rounds} {
-    error "eco3: [llength $over] nets over the antenna rule after the rounds: $over"
+    error "eco3: after $rounds rounds, antenna breaches on $over and hold under 0.05 ns at $late"
   }
 
-  # Connect a spare diode at the load farthest from the driver
+  # Repair with spares and route again
+  global_route -start_incremental -allow_congestion
   foreach name $over {
-    if {$name ni $changed} {
-      error "eco3: $name breaks the antenna rule but is not a changed net"
-    }
     set net [$block findNet $name]
     lassign [centre [driver_of $net]] dx dy
     set far_x $dx
@@ -560,34 +555,44 @@ for {set round 1} {$round <= $rounds} {incr round} {
     }
     set diode [take_spare diode $far_x $far_y]
     rewire $diode DIODE $net
-    if {[$diode getName] ni $changed} {
-      foreach kind {low high} {
-        set tie [tie_net [$diode getName] $kind]
-        if {[$tie getName] ni $changed} { lappend changed [$tie getName] }
-      }
-    }
   }
+  foreach pin $late {
+    set inst [$block findInst [join [lrange [split $pin /] 0 end-1] /]]
+    set pin_name [lindex [split $pin /] end]
+    set net [pin_net $inst $pin_name]
+    lassign [centre $inst] px py
+    set buffer [take_spare buf4 $px $py]
+    set delayed [new_net eco3_hold_[llength $taken]]
+    rewire $buffer A $net
+    rewire $buffer X $delayed
+    rewire $inst $pin_name $delayed
+    puts "eco3: [$buffer getName] delays $pin"
+  }
+  set changed [changed_nets]
   foreach name $changed {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
   }
-  set list [open $eco_dir/eco3_changed_nets.txt w]
-  puts $list [join $changed "\n"]
-  close $list
 }
+
+# Write the database under a temporary name
+write_db $eco_dir/eco3_unchecked.odb
+set list [open $eco_dir/eco3_changed_nets.txt w]
+puts $list [join $changed "\n"]
+close $list
 
 # Check the routes of the changed nets
 puts "eco3: checking the routes of [llength $changed] changed nets"
-if {[catch {exec env CHECK_DB=$eco_dir/eco3_spliced.odb CHECK_NETS=$eco_dir/eco3_changed_nets.txt \
+if {[catch {exec env CHECK_DB=$eco_dir/eco3_unchecked.odb CHECK_NETS=$eco_dir/eco3_changed_nets.txt \
     openroad -python -no_init -exit flow/check_routes.py 2>@1} result]} {
   puts $result
   error "eco3: changed nets are not fully routed"
 }
 puts [lindex [split $result "\n"] end]
-if {[catch {exec env CHECK_DB=$eco_dir/eco3_spliced.odb CHECK_REPORT=$eco_dir/eco3_antenna.rpt FINISH_DIR=$eco_dir \
+if {[catch {exec env CHECK_DB=$eco_dir/eco3_unchecked.odb CHECK_REPORT=$eco_dir/eco3_antenna.rpt FINISH_DIR=$eco_dir \
     openroad -no_init -exit flow/eco3_finish.tcl 2>@1} message]} {
   puts $message
   error "eco3: the final views were not written"
 }
-puts "eco3: final: [llength $changed] nets routed, [llength $neighbours] of them neighbours taken up: $neighbours"
+puts "eco3: final: [llength $changed] changed nets routed"
 puts "eco3: final: [llength $taken] spares taken, 0 cells added, moved or removed"

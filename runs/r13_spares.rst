@@ -13,11 +13,13 @@ r13a   be3ca79 (1)  the flow from global placement on run       judged at placem
                     r12's placed database, with the spare       route, then stopped for the rich clusters
                     stage and the tie clean-ups
 r13    4f9654c (1)  the same with rich clusters at the ECO      base to GDS with every stage check passing;
-                    boxes, then ``make eco1 eco2 eco3``         ECO 1 and ECO 2 laid out; ECO 3's route did
-                                                                not converge in three attempts
+                    boxes, then ``make eco1 eco2 eco3``;        ECO 1 and ECO 2 laid out; ECO 3 laid out in
+                    ECO 3's layout script changed during the    metal only by its fourth route method, and
+                    run (2)                                     not equivalent to its RTL
 r13r   4f9654c (1)  ``signoff run signoff/NAME.toml --record``  SIGNOFF PASS for the base (29 checks), ECO 1
                     on run r13's build, one revision after      (30) and ECO 2 (30), ``record`` not
-                    another, 4 jobs, cores 8 to 14              applicable; record written
+                    another, 4 jobs, cores 8 to 14; ECO 3 at    applicable; record written. ECO 3 fails
+                    6 jobs                                      ``equiv`` and ``gatesim``
 t13    4f9654c (1)  ECO 3's layout script on run r12's ECO 2    routed in its third round with three
                     database with 23 spare cells placed and     neighbours taken up; slack of the scaling
                     routed there by a probe                     step measured
@@ -25,6 +27,8 @@ t13    4f9654c (1)  ECO 3's layout script on run r12's ECO 2    routed in its th
 
 (1) The commit that holds the scripts as they ran; the spare stage and the
 base flow are those of be3ca79 in every run, which 4f9654c leaves unchanged.
+(2) ECO 3's layout ran with the script of the commit after 2e69a9e, whose
+route is attempt 4 below.
 
 Run r13a: the fabric at placement, clock tree and global route
 ----------------------------------------------------------------
@@ -117,26 +121,65 @@ run r12's ECO 1 database (probe), and ECO 1 of run r13 runs it.
 On run r13's ECO 2 database the script took its spares (flop, inverter, mux2,
 nor2 and a21o from cluster c17; buf_8 repeaters from c30, c42 and c49 over
 1,633 um; the scaling gates from c44, c45 and c49) and cleared both selects
-through A0 and A1. No net that it rewires had wire on a held layer. The
-held-wire route of its 34 changed nets then did not converge:
+through A0 and A1. No net that it rewires had wire on a held layer. The route
+of its 34 changed nets was tried four ways:
 
 =======  ===========================================  ===========================================
 Attempt  Method                                       Result
 =======  ===========================================  ===========================================
-1        every other wire held; the nets that the     round 1: 2 violations (tie nets of c30 and
-         violation report names routed again          c45 against FFT nets on met1); round 2
-                                                      with those two: 9 to 10 through 60
+1        every other wire held as special wiring in   round 1: 2 violations (tie nets of c30 and
+         a session read from DEF; the nets that the   c45 against FFT nets on met1); round 2
+         violation report names routed again          with those two: 9 to 10 through 60
                                                       iterations, stopped
 2        as 1, with every held net within 3 um of a   round 1: 2 violations, 32 nets taken up;
          violation routed again, 30 iterations        round 2: 10 violations, 77 more; stopped
 3        every met1-to-met3 net with wire within      round 1: 1,732 nets released, 107
          15 um of a changed pin's cell routed again   violations after 30 iterations; stopped
+4        incremental route on the whole database:     0 violations; 0 nets changed on met4,
+         met4 without capacity in the global route,   met5, via3 or via4; one antenna breach
+         detailed route on met1 to met3 with the      (``eco3_trunc``) mended by a spare diode
+         guides of the changed nets only              in round 2
 =======  ===========================================  ===========================================
 
-The violations lie among the nets that the router took up, on met1, in the
-dense multiplier and FFT output area, where every wire beyond them is held.
-ECO 3 is therefore not laid out, and its sign-off, own steps, path and layer
-reports did not run. The ECO 3 layout script stays at attempt 1. What was not
-tried: routing the changed nets incrementally on the whole database and then
-comparing met4, met5, via3 and via4 with ECO 2's, and keeping the tie nets'
-wire while cutting only the branches to the taken spares.
+Two steps of attempt 4 failed first and were changed: with every net's
+guides kept, the top layer of met3 stopped the router on another net's met4
+guide (``[ERROR DRT-0155] Guide in net net7465 uses layer met4``), and the
+retry wrapper, which first takes off nets with a pin on a tile border, moved
+``u_fft/u_stage2/g_multiply.u_mult/net6379``'s met4 wire. The first layout of
+attempt 4 gated only the net ``round_up`` of each step. Sign-off's ``equiv``
+then found 32 registers (``out_i`` and ``out_q``) differing from the
+resynthesized RTL and ``gatesim`` failed the ``trunc`` case (``q 312`` for
+``311`` on the first bin), because ECO 1's mapping uses bit 3 of the step's
+input in three more cells. The script now gates bit 3 at every pin of the
+step. The second layout (16 spares taken, 34 nets routed, no cell added, moved or
+removed) gives:
+
+- ``frozen`` passes with ``base_layers`` and ``layers``, and ``make
+  eco3-layers`` finds met4, met5, via3, via4 and every placement as ECO 2
+  left them; li1 to met3 and their vias differ (700 um2 of met3 in 62
+  shapes). Its self-test named each held layer and passed a met3 box.
+- The scaling steps at the slow corner on the flow's extraction: ``u_scale_i``
+  +0.038 ns, ``u_scale_q`` +0.161 ns (setup), against ECO 2's worst of
+  +0.253 ns; hold +0.409 ns at the fast corner. The new flop inputs hold
+  +0.459 and +0.416 ns at the fast corner, so no buf_4 went in.
+- Sign-off's ``slack``, ``corners``, ``electrical``, ``antenna``,
+  ``routing``, ``crossings``, ``placement``, ``grid`` and ``bench`` pass. The
+  scan shift and four-state simulations, the spare check (16 spares used), the
+  port skew, corridor and outline checks pass.
+- ``equiv`` fails: the next states of ``out_i`` and ``out_q`` (32 registers)
+  differ from the resynthesized RTL. ``gatesim`` fails the ``trunc`` case at
+  every seed: ``ERROR bin 169 mismatch ... expected ... q 24874, got ... q
+  -7894``, bit 15 of the output set while the select is 1. Forcing both data
+  inputs of the saturation mux2i does not give the RTL's output under the
+  select on this mapping; where the mapping computes the output bits from bits
+  20 and 21 apart from that mux was not found in the session. Gating the step's
+  inputs instead (bit 3 low, bits 20 and 21 to bit 19 through spare mux2
+  cells) gives the RTL's function whatever the mapping, at the cost of a gate
+  in series on the critical bits. It was not tried.
+- ``make check-sram-clock`` fails, on the base as well as on ECO 3: the read
+  capture lead is short at four ports at the fast corner (``u_coef0`` port 0
+  −0.008 ns, ``u_coef1`` port 1 −0.006, ``u_map`` port 1 −0.025, ``u_phase``
+  port 1 −0.033 on the base) and at ``u_phase`` port 1 at the slow corner
+  (−0.028 ns), against run r12's least slack of +0.004 ns. The spare flops on
+  the clock tree changed the leaves around the SRAM capture registers. It was
+  not run on run r13's base before ECO 3's steps ran it.

@@ -118,10 +118,12 @@ r13a   be3ca79  spare fabric, from global   +0.047 (8)   0.000   +0.030  0      
                 to global route, stopped
 r13    4f9654c  base to GDS with the spare  +0.251 (4)   0.000   +0.100  0           −      51,019 placed (9)   485,490 um2, 45.28%
                 fabric, ECO 1 and ECO 2;
-                ECO 3's route did not
-                converge
-r13r   4f9654c  --record on r13's build,    +0.253 (7)   0.000   +0.100  −           0      as r13              as r13
-                each of three revisions
+                ECO 3 in metal only, not
+                equivalent to its RTL
+r13r   4f9654c  --record on r13's build:    +0.253 (7)   0.000   +0.100  −           0      as r13              as r13
+                base, ECO 1, ECO 2 pass;
+                ECO 3 fails equiv and
+                gatesim
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
