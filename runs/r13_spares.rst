@@ -166,6 +166,8 @@ removed) gives:
   ``routing``, ``crossings``, ``placement``, ``grid`` and ``bench`` pass. The
   scan shift and four-state simulations, the spare check (16 spares used), the
   port skew, corridor and outline checks pass.
+- Sign-off ends ``SIGNOFF FAIL salp_pfb_eco3 (not signed off): 27 passed;
+  failed: gatesim, equiv, rtl``. ``drc`` and ``lvs`` pass.
 - ``equiv`` fails: the next states of ``out_i`` and ``out_q`` (32 registers)
   differ from the resynthesized RTL. ``gatesim`` fails the ``trunc`` case at
   every seed: ``ERROR bin 169 mismatch ... expected ... q 24874, got ... q

@@ -71,8 +71,9 @@ What is open:
   incrementally on met1 to met3 (after three held-wire routes that did not
   converge), and `frozen` with `base_layers` and `layers`, `make
   eco3-layers`, `slack` (scaling steps +0.038 and +0.161 ns at the slow
-  corner), antennas and the own checks but one pass. Sign-off's `equiv` and
-  `gatesim` fail: under the select, bit 15 of `out_i` and `out_q` comes out
+  corner), antennas and the own checks but one pass. Sign-off gives SIGNOFF
+  FAIL for `salp_pfb_eco3` with 27 checks passed and `equiv`, `rtl` and
+  `gatesim` failed: under the select, bit 15 of `out_i` and `out_q` comes out
   wrong, because ECO 1's mapping computes the outputs from bits 20 and 21
   apart from the saturation mux that the script forces. ECO 3 is not signed
   off. The record (`runs/r13_spares.rst`) names the next fix, gating the
@@ -238,10 +239,10 @@ off (see *Release 1.2*), and `runs/signoff.csv` holds run r13r's figures.
 Release 1.0's records are
 `runs/e1_closure.rst`, `runs/eco_revisions.rst` and `runs/r1_release.rst`.
 
-CI (`make test` through `.ci/run`) took 11 min 52 s from a clean clone of
-commit 333dd53 with an empty HOME on the present build machine, 8 of 8 steps
+CI (`make test` through `.ci/run`) took 19 min 13 s from a clean clone of
+commit 3f60f2e with an empty HOME on eight cores of the present build machine, 9 of 9 steps
 passing; the flow lane through global placement is most of it. CI runs the floorplan check (with the ECO box
-rules), the corridor track check and their self-tests on the placed database.
+rules), the corridor track check, the spare check and their self-tests on the placed database.
 
 Open items:
 
