@@ -79,12 +79,19 @@ foreach line [concat [lrange $slew_pins 0 9] [lrange $cap_pins 0 9]] {
 }
 
 # Check antennas
-# The self-test takes every diode off its net in memory first.
+# The self-test takes every diode off its net in memory first. The spare
+# diodes are do-not-touch, which the database will not disconnect, and sit
+# on their cluster's tie net, where they protect no gate, so they stay.
 if {[info exists ::env(CHECK_ANTENNAS)] && $::env(CHECK_ANTENNAS)} {
   if {$self_test} {
     set removed 0
+    set spare_diodes 0
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} continue
+      if {[$inst isDoNotTouch]} {
+        incr spare_diodes
+        continue
+      }
       foreach term [$inst getITerms] {
         if {[$term getNet] ne "NULL" && [[$term getNet] getSigType] eq "SIGNAL"} {
           $term disconnect
@@ -92,7 +99,7 @@ if {[info exists ::env(CHECK_ANTENNAS)] && $::env(CHECK_ANTENNAS)} {
         }
       }
     }
-    puts "closure_check: self-test, $removed diodes taken off their nets"
+    puts "closure_check: self-test, $removed diodes taken off their nets, $spare_diodes do-not-touch diodes left"
   }
   set antenna_nets [check_antennas -report_file $::env(REPORTS)/[file rootname [file tail $::env(CHECK_DB)]]_antenna_check.rpt]
   figure "antenna" "$antenna_nets nets" "over the ratio" [expr {$antenna_nets == 0}]
