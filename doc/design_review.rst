@@ -359,7 +359,8 @@ again on it, and makes ECO 3 on ECO 2's routed database in metal only
 layout*). The plan was read once for faults before work began, and rows M1
 to M5 are that reading's findings. A trial of ECO 3's layout on run r12's ECO
 2 database, with 23 spare cells placed there by a probe, found rows T1 to T6,
-and run r13 rows T7 and T8, and trial t14a row T9.
+and run r13 rows T7 and T8, trial t14a row T9, and the release run r15
+rows T10 and T11.
 A reader who had only the requirements and the changed specification then
 tried to break the spare plan and ECO 3, and rows R1 to R13 are that reading's
 cases, with the check made of each. Run r13 is the first development build of the
@@ -450,7 +451,7 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - high
      - The layer comparison's self-test compared ECO 2 with ECO 1, which differ in placements, so a comparison blind to met4 would pass it.
      - The self-test adds a box on met4, via3, via4 and met5 of ECO 3's GDS in turn and each must be named; a box on met3 alone must pass.
-     - The self-test passed on run r12's ECO 2 GDS against itself (probe); ``make eco3-layers-self-test`` not run on an ECO 3 GDS yet.
+     - The self-test passed on run r12's ECO 2 GDS against itself (probe). ``make eco3-layers-self-test`` passed on run r14's ECO 3 GDS and in the release run r15.
    * - R5
      - medium
      - The spare check's reach case moves a register 1,000 um, which may land near another cluster or off the die; no case covers a tie without do-not-touch or a used flop counted as free.
@@ -465,7 +466,7 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - medium
      - Neighbours routed again get no antenna repair, and a clock net could be one.
      - The antenna check covers every net, and a net over the rule that is not routed by the revision stops it; clock nets are never taken up. Repair is to the full rule, not 85%.
-     - Run r14: the route converged in one round with no net over the full rule, and sign-off's ``antenna`` passes. The 85% margin of the other stages is not applied here. Open.
+     - Run r14: the route converged in one round with no net over the full rule, and sign-off's ``antenna`` passes. The 85% margin of the other stages is not applied here. A probe on run r15's ECO 3 database (OpenROAD ``check_antennas -verbose`` on each rewired net, each layer's ratio over its required ratio) found the worst of the 42 nets that still connect pins at 38% of the rule (``u_regfile/eco2_net_29``, met2 side area, 152.7 of 400), so this layout keeps the margin, but the script does not hold a later one to it. Open.
    * - R8
      - medium
      - The rich cluster's distance to its box is not bounded, and ``round_up``'s slack cites no run.
@@ -511,3 +512,13 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - With the step gated correctly, the global route took a rebuilt select input 245 um round the dense FFT area between cells 56 um apart, and the scaling steps missed setup by 0.131 and 0.186 ns at the slow corner (trial t14a on run r13's ECO 2 database).
      - The nets on the steps' critical paths get one guide box each, the box of their cells widened by one global-route cell, on li1 to met3, in place of the global route's guides; each spare is taken by the least sum of distances to the cells of its nets.
      - Trial t14b: +0.725 and +0.224 ns. Run r14: +0.703 and +0.341 ns through ``u_scale_i`` and ``u_scale_q`` at the slow corner (``make eco3-paths``).
+   * - T10
+     - medium
+     - The closure check's self-test takes every diode off its net in memory so that the antenna figure must fail. With the spare fabric it reached a do-not-touch spare diode, which the database will not disconnect (ODB-0370), and stopped before the antenna figure, so the self-test saw four of five figures fail and failed. No run before the release run r15 had run it on a base with spares.
+     - The self-test leaves the do-not-touch diodes on their nets: the spare diodes sit on their cluster's tie net and protect no gate (commit 573bebc). The check itself, which the closure runs, takes no diode off and is unchanged in effect.
+     - Run r15: ``make closure-check-self-test`` failed in the release run, its only own step that failed. Run r15s, the same build at commit 573bebc: the closure ran again (its check is one of its inputs) and gave the same database byte for byte, and the self-test took 2,638 diodes off, left the 118 spare diodes, and saw all five figures fail as required. A clean release run of 573bebc has not run. Open until it has.
+   * - T11
+     - medium
+     - Sign-off's port skew at the slow corner reads 0.368 ns in the base of release 1.2 (limit 0.5 ns) against 0.163 ns in release 1.1 (run r12). The latest port registers are the head of a clk_core scan chain, ``u_fft/u_stage0/u_butterfly/line_re[44]`` (3.777 ns on the flow's extraction against a mean of 3.338 ns over the port registers), and the valid flops of the bin and soft-decision outputs (3.562 and 3.584 ns). The clock tree stage aligned them within its 0.25 ns window on placement parasitics, and moved ``bin_valid`` to another leaf at an expected +0.196 ns.
+     - Not fixed in release 1.2. The cause was not traced further; the spares' stitching gave the chains other heads than in release 1.1, and the extraction moves the long clock wires as it did at the SRAMs (row T8).
+     - Run r15: sign-off's ``clocks`` passes in every revision (0.368, 0.367, 0.366 and 0.366 ns); ``make check-port-skew`` reports the arrivals. Open.

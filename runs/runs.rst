@@ -135,6 +135,20 @@ r14    8fbd4ab  r13's build from the        +0.251 (4)   0.000   +0.100  0      
                 ECO 3 laid out again
 r14r   512d2af  --record on r14's build:    +0.253 (7)   0.000   +0.099  −           0      as r14              as r14
                 all four revisions PASS
+r14c   daa667a  make eco2 from an empty     +0.251 (4)   0.000   +0.100  0           −      as r14              as r14
+                build: base equal to r14's
+                byte for byte; ended in
+                ECO 1 by the session stop
+r15    cd70e8d  make signoff --release      +0.253 (7)   0.000   +0.099  0           0      51,041 placed (9)   485,630 um2, 45.28%
+                from an empty build: all
+                four revisions SIGNOFF
+                PASS, release 1.2; one own
+                step failed (closure check
+                self-test)
+r15s   573bebc  closure and its check's     +0.251 (4)   0.000   +0.100  −           −      as r15              as r15
+                self-test again on r15's
+                build: same database,
+                self-test passes
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -163,7 +177,7 @@ the layout takes.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r12_release.rst`` (r10 to
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r15_release.rst`` (r15 and r15s), ``r12_release.rst`` (r10 to
 r12r). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
 flow scripts that made the run.

@@ -8,25 +8,27 @@ carriers leave in carrier order. It is one flat sky130hd block (`salp_pfb`) at
 50 MHz clock, and a 128-bit soft-decision bus that passes from the west edge to
 the east edge through two register stages.
 
-![Cells by unit on the final database of run r12 (release 1.1), with the SRAMs, the soft-decision corridor and its four repeater columns, and the ECO boxes clear of the SRAMs](runs/r12_units.png)
+![Cells by unit on the final base of run r15 (release 1.2), with the SRAMs, the soft-decision corridor and its four repeater columns, and the ECO boxes clear of the SRAMs](runs/r15_units.png)
 
-The picture shows the standard cells of run r12's final database (release
-1.1's clean release run) colored by unit, with the data flow from the sample
-port to the bin port (`make unit-image`). The global route's congestion map of
-the same run is `runs/r12_congestion.png`, and the corridor's signal wires by
-layer are in `runs/r12_corridor.png` (met3 blue) against release 1.0's
-`runs/r1_corridor.png` (met1 red). Run r9's pictures (`runs/r9_*.png`) show
-the release 1.1 flow on the previous build machine, run r6's (`runs/r6_*.png`)
-the build before the leaf split, run r3's (`runs/r3_*.png`) an earlier release
-1.1 build; release 1.0's are `runs/f1_units.png`, `runs/f1_congestion.png` and
-`runs/layout_routed.png`.
+The picture shows the standard cells of run r15's final base (release 1.2's
+clean release run) colored by unit, with the data flow from the sample port
+to the bin port (`make unit-image`). The global route's congestion map of the
+same run is `runs/r15_congestion.png` and its spare cells are in
+`runs/r15_spares.png`. Release 1.1's pictures are run r12's
+(`runs/r12_units.png`, `runs/r12_congestion.png`, and the corridor's signal
+wires by layer in `runs/r12_corridor.png`, met3 blue, against release 1.0's
+`runs/r1_corridor.png`, met1 red). Run r9's pictures (`runs/r9_*.png`) show
+the release 1.1 flow on the previous build machine, run r6's
+(`runs/r6_*.png`) the build before the leaf split, run r3's (`runs/r3_*.png`)
+an earlier release 1.1 build; release 1.0's are `runs/f1_units.png`,
+`runs/f1_congestion.png` and `runs/layout_routed.png`.
 
 The specification is `doc/spec.rst`, the ports and registers are in
 `doc/interface.rst`, the review of the plan is `doc/design_review.rst`, and the
 testbench and its cases are described in `doc/verification.rst`. Notes for
 placing the block in the chip are in `doc/integration.rst`.
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (commit cd70e8d, SIGNOFF PASS for all four revisions in one clean run: run r15; one own step missed)
 
 Release 1.2 puts a spare-cell fabric into the base, lays out ECO 1 and ECO 2
 again on it, and adds ECO 3, a CTRL bit (`trunc`, bit 8) that selects the
@@ -34,65 +36,100 @@ base revision's FFT output truncation, made on ECO 2's routed database in
 metal and via layers only. The base RTL stays frozen at 137ab82 and the ECO 1
 and ECO 2 patches are unchanged. The specification's *Spare cells*, *ECO 3:
 truncation select* and *ECO 3 layout* describe it, and the design review's
-*Release 1.2* section lists its faults (rows M1 to M5, T1 to T9, R1 to R13).
+*Release 1.2* section lists its faults (rows M1 to M5, T1 to T11, R1 to R13).
 
-![Spare cells on run r13's final base: 59 clusters, flops red, gates, buffers, diodes and ties blue](runs/r13_spares.png)
+![Spare cells on run r15's final base: 59 clusters, flops red, gates, buffers, diodes and ties blue](runs/r15_spares.png)
 
-What is built and measured on development builds in the working sessions
-on the present build machine (run r13, record `runs/r13_spares.rst`; run
-r14, record `runs/r14_eco3.rst`):
+Run r15 (record `runs/r15_release.rst`, verdict lines `runs/r15_signoff.txt`)
+is release 1.2's release run: a clean clone of commit cd70e8d with no build
+folder, an empty HOME and only the tool locations in the environment
+(`env -i`), `SIGNOFF_ARGS=--release make signoff` at the flow's 8 threads, on
+the present build machine (15 cores, 47 GB, Debian 13.6). The base reached
+its GDS in 1 h 51 min, ECO 1 and ECO 2 were laid out by their scripts on it,
+ECO 3 by its script on ECO 2, every stage check passed, and the make ended
+after 4 h 34 min with 75 of 76 steps passed, all four sign-off commands
+and 71 of the 72 own steps (ECO 3's layout among them):
+
+- base (`signoff/salp_pfb.toml`): SIGNOFF PASS, 29 checks passed, `record`
+  among them; lock, frozen, rebuilt, levels and faults not applicable
+- ECO 1 (`signoff/salp_pfb_eco1.toml`): SIGNOFF PASS, 30 checks passed,
+  `record` and `frozen` among them; lock, rebuilt, levels and faults not
+  applicable; 104 cells as sign-off counts them (106 with two diodes), none
+  moved
+- ECO 2 (`signoff/salp_pfb_eco2.toml`): SIGNOFF PASS, 30 checks passed,
+  the same not applicable; 55 cells as sign-off counts them (103 with 48
+  diodes), none moved
+- ECO 3 (`signoff/salp_pfb_eco3.toml`): SIGNOFF PASS, 30 checks passed,
+  the same not applicable; 0 cells added or moved, 21 spares taken, 44
+  nets rewired; `frozen` passes with `ports`, `pins`, `pin_order`,
+  `outline`, `clock_tree` and `base_layers` kept against ECO 2's final
+  database and met4, met5, via3 and via4 unchanged, and `equiv`, `rtl`,
+  `gatesim`, `drc`, `lvs` and `antenna` pass
+- the own steps: all passed but one, `make closure-check-self-test`, which
+  stopped on the first do-not-touch spare diode that it tried to take off
+  (ODB-0370) before its antenna figure, so the self-test saw four of its
+  five figures fail (design review row T10). The check itself passed in
+  the closure. Commit 573bebc leaves the spare diodes on their tie nets; with
+  it, the closure of run r15's build ran again and gave the same database byte
+  for byte, and the self-test passed with all five figures failing (run
+  r15s).
+
+`lock` is not applicable in a clone that has no locked copy beside it; CI's
+sign-off step checks the lock. The release run compared its figures with
+the record of run r14r (`record` passed in each revision). Every database of
+run r15, the base, ECO 1, ECO 2 and ECO 3, equals run r14's byte for byte.
+
+What release 1.2 adds, with run r15's figures:
 
 - The spare stage (`flow/spares.tcl`) places 59 clusters and 1,047 cells
-  after global placement, 2.1% of the placed cells (51,041 in run r14), so
-  that every register lies within 250 um of a spare flop on its own clock
-  (worst 200.2 um on clk_core, 194.6 um on pclk), with two rich clusters
-  beside the ECO boxes (66.8 and 67.3 um from their centres). Ties are shared
-  and do-not-touch, and the flops hang on the clock tree and sit on the scan
-  chains (792 to 793 flops on each clk_core chain, 77 on pclk). The base
-  flow's tie clean-ups leave them alone.
+  after global placement, 2.1% of the 51,041 placed cells, so that every
+  register lies within 250 um of a spare flop on its own clock (worst
+  200.2 um on clk_core, 194.6 um on pclk), with two rich clusters beside the
+  ECO boxes (66.8 and 67.3 um from their centres on the placed base). Ties are
+  shared and do-not-touch, and the flops hang on the clock tree and sit on
+  the scan chains (792 to 793 flops on each clk_core chain, 77 on pclk). The
+  base flow's tie clean-ups leave them alone. ECO 1 and ECO 2 take no spare.
 - `make check-spares` holds a database to the cluster list (self-test: a
   deleted cluster, a deleted spare, a moved register, a tie without
   do-not-touch, the pclk spare flops taken into use and, on the placed base,
-  a moved ECO box); it passes on run r14's placed and final base and on
-  ECO 1, ECO 2 and ECO 3, and runs in CI on the placed database.
-- From run r14 each closure pass delays the SRAM clocks whose read-capture
-  lead is under 0.10 ns on its input's extraction (review row T8): run r13's
-  base had lost the lead at four ports (worst −0.033 ns), and run r14's
-  passes `make check-sram-clock` at both corners with 0.105 ns or more in
-  the base and in each revision. The base keeps its stage margins (slow setup
+  a moved ECO box); it passes on run r15's final base and on ECO 1, ECO 2 and
+  ECO 3, and runs in CI on the placed database.
+- Each closure pass delays the SRAM clocks whose read-capture lead is under
+  0.10 ns on its input's extraction (review row T8). Run r15's first pass put
+  ten clkbuf_2 delays in front of six ports, and `make check-sram-clock`
+  passes at both corners with 0.105 ns or more in the base, ECO 1 and ECO 2
+  and 0.107 ns in ECO 3. The base keeps its stage margins (slow setup
   +0.251 ns, fast hold +0.100 ns, clock slew 0.130 ns).
 - ECO 3's RTL patch (`eco/eco3.patch`) with its model, cases, bench, mutants
-  and coverage passes in CI beside ECO 1 and ECO 2 (12 runs; mutants 29 of 30
-  and 19 of 20 in control logic; 99.8% of lines and branches).
-- ECO 3's layout (`make eco3`) on run r14's ECO 2 database takes 21 spares,
-  rewires 44 nets on met1 to met3 and adds, moves or removes no cell. It gates
-  each place where ECO 1's mapping of the scaling step reads bits 19 to 21
-  and 3 (review row T7), and routes the nets on the steps' critical paths in
-  guide boxes (row T9): the steps hold +0.703 and +0.341 ns of setup at the
-  slow corner on the flow's extraction, met4, met5, via3, via4 and every
-  placement are as ECO 2 left them (`make eco3-layers`), and the mapped steps
-  equal the RTL on all 2^22 inputs at both selects (`make eco3-scale-eval`).
-- Sign-off with `--record` on run r14's build (run r14r) gives SIGNOFF PASS
-  for `salp_pfb` (29 checks), `salp_pfb_eco1`, `salp_pfb_eco2` and
-  `salp_pfb_eco3` (30 each): setup +0.253 ns and hold +0.099 to +0.101 ns in
-  each; ECO 1 104, ECO 2 55 and ECO 3 0 cells as sign-off counts them. ECO
-  3's `frozen` passes with `base_layers` kept and met4, met5, via3 and via4
-  held, and its `equiv`, `rtl` and `gatesim` pass. `runs/signoff.csv` holds
-  those figures.
-- A clean clone of commit daa667a built the base again from an empty build
-  folder (run r14c): its final database equals run r14's byte for byte, in
-  1 h 52 min. The run was ended in ECO 1's layout by the end of the session.
+  and coverage passes in CI beside ECO 1 and ECO 2.
+- ECO 3's layout (`make eco3`) takes 21 spares, rewires 44 nets on met1 to
+  met3 and adds, moves or removes no cell. It gates each place where ECO 1's
+  mapping of the scaling step reads bits 19 to 21 and 3 (review row T7), and
+  routes the nets on the steps' critical paths in guide boxes (row T9): the
+  steps hold +0.703 and +0.341 ns of setup at the slow corner on the flow's
+  extraction (`make eco3-paths`), met4, met5, via3, via4 and every placement
+  are as ECO 2 left them (`make eco3-layers`), and the mapped steps equal the
+  RTL on all 2^22 inputs at both selects (`make eco3-scale-eval`).
 
 What is open:
 
-- No clean release run of release 1.2 has run: the figures above come from
-  development builds whose stages ran from the commits that the record names.
-  The next step is `SIGNOFF_ARGS=--release make signoff` from a clean checkout
-  on an empty build folder, about 4.5 hours.
+- Release 1.2 asks for one clean run in which every own step passes. Run
+  r15 missed it by the closure check's self-test (row T10), fixed in
+  commit 573bebc, which changes no database; a clean release run of that
+  commit has not run.
+- Sign-off's port skew at the slow corner is 0.368 ns in the base (limit
+  0.5 ns; release 1.1: 0.163 ns): the head of a scan chain,
+  `u_fft/u_stage0/u_butterfly/line_re[44]`, and the valid flops of the bin
+  and soft-decision outputs arrive late (review row T11).
 - The review rows marked open in the design review's *Release 1.2* section
   (R2: a base net that ECO 3 taps with wire on met4 would stop it; R7: no
-  85% antenna margin in ECO 3; T2: ECO 1 still puts some of its nets on
-  met4).
+  85% antenna margin in ECO 3's script, though run r15's rewired nets reach
+  at most 38% of the rule; T2: ECO 1 and ECO 2 still put some of their nets
+  on met4).
+
+Runs r13, r14 and r14r were release 1.2's development builds (records
+`runs/r13_spares.rst` and `runs/r14_eco3.rst`), and run r14c a clean rebuild
+of the base from an empty build folder, equal to run r14's byte for byte.
 
 ## Release 1.1 (commit 574eb34, signed off in one clean run: run r12)
 
@@ -233,44 +270,61 @@ for reference and is not a hand-off.
 
 ## Status
 
-Release 1.1 is signed off: run r12, a clean checkout of commit 574eb34 on an
-empty build folder with an empty HOME, built the base to GDS and both ECO
-revisions by their scripts and gave SIGNOFF PASS under the release bars for
-`salp_pfb`, `salp_pfb_eco1` and `salp_pfb_eco2`, with all 44 own steps
-passing and the closure's stage check holding its margins (see *Release
-1.1*). Run r12b rebuilt the same databases byte for byte beside it. Release
-1.1 stays buildable from its commit, whose record `runs/signoff.csv` is run
-r12r's. From commit be3ca79 the flow builds release 1.2, which is not signed
-off (see *Release 1.2*), and `runs/signoff.csv` holds run r14r's figures.
-Release 1.0's records are
-`runs/e1_closure.rst`, `runs/eco_revisions.rst` and `runs/r1_release.rst`.
+Release 1.2 gives SIGNOFF PASS for all four revisions: run r15, a clean
+checkout of commit cd70e8d on an empty build folder with an empty HOME,
+built the base to GDS, ECO 1 and ECO 2 by their scripts on it and ECO 3 by
+its metal-only script on ECO 2, and gave SIGNOFF PASS under the release bars
+for `salp_pfb`, `salp_pfb_eco1`, `salp_pfb_eco2` and `salp_pfb_eco3`, with
+every stage check holding its margins (see *Release 1.2*). One own step of
+that run failed, the closure check's self-test (design review row T10); it is
+fixed in commit 573bebc, which changes no database, and passed on run r15's
+build, but no clean run of that commit has run yet, so the release's ending
+with every own step passing in one run is open. `runs/signoff.csv` holds run
+r14r's figures, which run r15 compared with and matched (`record` passed in
+each revision; run r15's databases equal run r14's byte for byte). Release
+1.1 is signed off by run r12 (commit 574eb34) and stays buildable from its
+commit. Release 1.0's records are `runs/e1_closure.rst`,
+`runs/eco_revisions.rst` and `runs/r1_release.rst`.
 
 CI (`make test` through `.ci/run`) took 19 min 34 s from a clean clone of
 commit 755e25d with an empty HOME on eight cores of the present build machine, 9 of 9 steps
 passing; the flow lane through global placement is most of it. CI runs the floorplan check (with the ECO box
 rules), the corridor track check, the spare check and their self-tests on the placed database.
+The CI run at the landing of commit cd70e8d passed in 18 min 29 s.
 
 Open items:
 
+- Release 1.2's ending with every own step passing in one clean run: run
+  r15 missed it by one self-test (review row T10), fixed in commit 573bebc
+  and passed on r15's build (run r15s); a clean release run of that commit
+  has not run.
+- Sign-off's port skew reads 0.368 ns at the slow corner in release 1.2
+  against 0.163 ns in release 1.1 (limit 0.5 ns; review row T11).
+- Review rows R2 (a base net that ECO 3 taps with wire on met4 would stop
+  it), R7 (no 85% antenna margin in ECO 3's script) and T2 (ECO 1 and ECO 2
+  still put 22 and 5 of their changed nets on met4) stay open.
 - Rebuilds across machines: runs r11, r11b, r12 and r12b, at 8 threads on
   the present build machine, built the same databases byte for byte (review
-  row S9), but their routed base is not run r9's from the previous machine
-  (2,509,919 against 2,509,925 um of detailed route, other diode counts), and
-  whether the machine or the name order of commit 574eb34 moved it was not
-  found. The stage margins carried both bases through sign-off. Earlier
-  rebuilds that differed (run r7 from r6, r6 from r5b) were not explained.
-- The SRAM read-capture lead holds 0.004 ns over its 0.05 ns requirement at
-  `u_hist0` port 1 at the fast corner (runs r9 and r12, own check, estimate on
-  the macro's typical view).
+  row S9), and so did runs r14, r14c and r15 of release 1.2, but release
+  1.1's routed base is not run r9's from the previous machine (2,509,919
+  against 2,509,925 um of detailed route, other diode counts), and whether
+  the machine or the name order of commit 574eb34 moved it was not found. The
+  stage margins carried both bases through sign-off. Earlier rebuilds that
+  differed (run r7 from r6, r6 from r5b) were not explained.
+- The SRAM read-capture lead holds 0.055 ns over its 0.05 ns requirement at
+  `u_coef0` port 1 at the fast corner in release 1.2 (run r15; release 1.1:
+  0.004 ns at `u_hist0` port 1), own check, estimate on the macro's typical
+  view.
 - ECO 2 places 14 of its 55 cells (repeaters) outside the ECO boxes, up to
-  708 um from the nearest box, on the long nets to the register file.
+  703 um from the nearest box (run r15), on the long nets to the register
+  file.
 - The corridor rule judges the bus as a whole, so a few nets on met1 would pass
   it (review row F5). ECO box free area is not measured after placement (F6).
-- The clock tree's insertion delay is about 3.3 ns at the slow corner (run
-  r12: free registers at a mean of 3.264 ns, 6 to 9 levels), not the 3 ns
+- The clock tree's insertion delay is about 3.4 ns at the slow corner (run
+  r15: free registers at a mean of 3.403 ns, 6 to 9 levels), not the 3 ns
   first estimated; the specification's *Clock tree* gives the account by
-  level. The free registers spread over 1.34 ns, and the port registers are
-  aligned to their mean separately (3.124 to 3.439 ns).
+  level. The free registers spread over 1.36 ns, and the port registers are
+  aligned to their mean separately (3.202 to 3.777 ns).
 - The ECO layout targets are not in CI, which does not build the routed base.
 - Review rows E6, E8, E11, E12 and E13 keep the gaps that their last column
   lists (`doc/design_review.rst`).
@@ -284,6 +338,38 @@ Open items:
   `doc/verification.rst` (Mutants).
 
 ## Targets and results
+
+Release 1.2's figures, all from run r15 (the clean release run of commit
+cd70e8d: stage checks, own steps and sign-off under the release bars for each
+revision). Slacks through an SRAM rest on the macro's typical-only Liberty
+view, derated at the slow and fast corners, so they are estimates. Release
+1.1's table (run r12) follows it, run r9 and r9c's table (previous build
+machine) is in `runs/r9_release.rst`, run r6r's (flow of commit 8d87ec0) in
+`runs/r6_release.rst`, release 1.0's (run r2) in `runs/r1_release.rst`.
+
+| Target | Specification | Base | ECO 1 | ECO 2 | ECO 3 |
+|---|---|---|---|---|---|
+| clk_core, setup uncertainty 0.4 ns | 13.333 ns | met, worst +0.253 ns (`u_fft/u_stage2` multiplier) | met, +0.253 ns, the same path | met, +0.253 ns, the same path | met, +0.253 ns, the same path; the scaling steps that ECO 3 changes +0.341 ns (`u_scale_q`) and +0.703 ns (`u_scale_i`) on the flow's extraction |
+| pclk, asynchronous | 20 ns | met; crossings bounded by set_max_delay 13.333 ns, `crossings` passes | met | met | met |
+| Hold | 0 ns slack with 0.05 ns uncertainty | met, worst +0.099 ns (fast corner) | met, +0.099 ns | met, +0.101 ns | met, +0.101 ns |
+| Port budgets | smp 5.3, apb 8/8, bin 6.0, sdi 6.7, sdo 5.3 ns | met; clk_core port registers 3.202 to 3.777 ns slow (own check), sign-off port skew 0.368 ns (release 1.1: 0.163 ns, review row T11) | met; 3.202 to 3.777 ns, port skew 0.367 ns | met; 3.206 to 3.781 ns, port skew 0.366 ns | met; 3.195 to 3.763 ns, port skew 0.366 ns |
+| Clock slew | at most 150 ps at tt_025C_1v80 | 125.9 ps | 126.0 ps | 124.5 ps | 124.5 ps |
+| SRAM read capture (design review R14) | clock at the SRAM at least 0.05 ns after its capture registers, both corners | met, least lead 0.105 ns, slack +0.055 ns (`u_coef0` port 1, fast), estimate; 10 SRAM clock delays at 6 ports | 0.105 ns | 0.105 ns | 0.107 ns |
+| Scan | full scan, 8 chains, 0 to 6 within 5% | 792 or 793 on each clk_core chain (0.13%), 77 on pclk; scan shift simulation passes | as base | 793, 800, 794, 792, 793, 792, 793 (1.0%) and 77; passes | as ECO 2; passes |
+| Soft-decision latency | exactly 2 cycles | 2 cycles in the bench and in gate-level simulation | as base | as base | as base |
+| Corridor | 129 met3 tracks free for the bus at every cut line; 90% of the bus's horizontal wire on met3 | 292 free, 99.8% on met3 (own check) | 292, 99.8% | 292, 99.8% | 292, 99.8% |
+| Outline | 2:1, 44% at the floorplan | 3151.68 x 1575.84 um, 44.14% at the floorplan, 45.28% closed | 45.30% | 45.31% | 45.31% |
+| Layers | signals met1 to met4, grid met4/met5 | `routing`, DRC and LVS pass, global overflow 0 | pass | pass | pass; met4, met5, via3 and via4 as ECO 2 left them (`frozen` and `make eco3-layers`) |
+| Static IR drop | 3% per rail | 0.039% (ideal supplies on the met5 pins), estimate at the SRAMs | 0.039% | 0.039% | 0.039% |
+| Antennas | kit rules | `antenna` passes; 2,808 diodes from the antenna stage's five rounds | passes (two diodes added) | passes (48 diodes added in two rounds) | passes (no diode added; rewired nets at most 38% of the rule, probe) |
+| Power | no limit | 119.79 mW (SRAM share estimated) | 119.83 mW | 119.86 mW | 119.87 mW |
+| Throughput | frame_cycles at most 256 | 256 | 256 | 256 | 256 |
+| Coverage | 90% of lines and branches | 99.81% of lines and 99.82% of branches (twiddle table's unaddressed half excluded) | passes | passes | passes |
+| ECO cells | at most 250 added or moved per revision | n/a | 104 added as sign-off counts them (106 with the diodes), 0 moved | 55 added as sign-off counts them (103 with the diodes), 0 moved | 0 added or moved: 21 spares taken, 44 nets rewired |
+| Spare cells | 1 to 2% of the placed cells; every register within the stated 250 um of a spare flop of its clock | 1,047 in 59 clusters (2.1%); 200.2 um worst on clk_core, 194.6 um on pclk; rich clusters 66.8 and 67.3 um from the ECO boxes | none taken | none taken | 21 taken, 1,026 left |
+| Size | about 39,000 cells planned, corrected to 44,800 | 44,848 after synthesis, 51,041 placed as sign-off counts them (no fill, decap or tap cells), 41,189 logic cells | 44,958 after synthesis, 51,147 placed | 45,282 after synthesis, 51,250 placed | 44,857 after synthesis of its RTL (the layout is ECO 2's cells), 51,250 placed |
+
+### Release 1.1 (run r12)
 
 Release 1.1's figures, all from run r12 (the clean release run of commit
 574eb34: stage checks, own steps and sign-off under the release bars for each
@@ -341,7 +427,7 @@ results kept (for example `ln -s /var/cache/salp-pfb/build build`).
 | `make clock-report` | insertion delay, levels, tree cells, gate branches and clock power of the closed database at both corners |
 | `make gds` | filler, final database, DEF, netlist and the GDS |
 | `make image` | layout pictures of the placed and final databases, the unit and congestion pictures and the corridor's wires by layer (`make corridor-image`; run r3's pictures were drawn from its detailed route by the same scripts, since the run did not reach the final database) |
-| `make signoff` | everything to GDS for the base, ECO 1 and ECO 2, ECO 3's metal-only layout as a step of its own (its failure leaves the other revisions' sign-off running), then one `signoff` command per revision, one after another (4 cores each, in the background) and, beside them, the own steps on each revision (ECO 3's scaling evaluation, anchor self-test, paths and GDS layers among them): gate-level scan and four-state simulations, outline, corridor tracks, port-register skew and SRAM read capture with their self-tests, worst paths, closure and clock slew check self-tests, leg slack (base) and the hand-off views. `SIGNOFF_ARGS` passes `--release` or `--record` to the commands, never both (`signoff` refuses them together: write the record in a run of its own, commit `runs/signoff.csv`, then run `--release`). About three and a half hours on an empty build folder for release 1.1 (run r12: 1 h 43 min for the base to GDS, 48 min for the ECO syntheses and layouts, 18 to 20 min for each command at 4 cores, 3 h 27 min in all); release 1.2 adds ECO 3's layout (about 11 min at 4 threads in run r14) and its command (23 to 28 min at 6 jobs in run r14r) |
+| `make signoff` | everything to GDS for the base, ECO 1 and ECO 2, ECO 3's metal-only layout as a step of its own (its failure leaves the other revisions' sign-off running), then one `signoff` command per revision, one after another (4 cores each, in the background) and, beside them, the own steps on each revision (ECO 3's scaling evaluation, anchor self-test, paths and GDS layers among them): gate-level scan and four-state simulations, outline, corridor tracks, port-register skew and SRAM read capture with their self-tests, worst paths, closure and clock slew check self-tests, leg slack (base) and the hand-off views. `SIGNOFF_ARGS` passes `--release` or `--record` to the commands, never both (`signoff` refuses them together: write the record in a run of its own, commit `runs/signoff.csv`, then run `--release`). About four and a half hours on an empty build folder for release 1.2 (run r15: 1 h 51 min for the base to GDS, 50 min for ECO 1's and ECO 2's syntheses and layouts, 13 min for ECO 3's, 21 to 27 min for each command at 4 cores, 4 h 34 min in all); release 1.1 took 3 h 27 min (run r12) |
 | `make scan-sim`, `make xprop-sim` | scan shift simulation of every chain and the four-state reset run of the final netlist (Icarus) |
 | `make check-outline`, `make check-corridor`, `make check-port-skew`, `make check-sram-clock` | the project's own checks: outline and utilization, met3 tracks free for the bus in the corridor, insertion delay at the port registers, SRAM read-capture clocks (design review R14); `make eco1-check-corridor` and so on run one on a revision |
 | `make eco1`, `make eco2`, `make eco3` | the ECO revisions on the closed base: synthesis of each patched copy, the layout script on the database below, GDS under `build/eco1/`, `build/eco2/` and `build/eco3/`; `make signoff` signs them off, or `signoff run signoff/salp_pfb_eco1.toml` (and `eco2`, `eco3`) alone; ECO 3 uses spares only, and `make eco3-paths` and `make eco3-layers` report its new paths and the GDS layers against ECO 2; `make eco3-scale-eval` evaluates its two scaling steps on every input at both selects (a development aid beside sign-off's equiv), and `make eco3-anchors-self-test` changes each anchor of its script in memory, which must stop it |
