@@ -1,7 +1,7 @@
-Run r15: release 1.2 in one clean run
-=====================================
+Runs r15 and r15s: release 1.2 in one clean run
+===============================================
 
-Run r15 ran in the fifteenth working session on the build machine of run
+Runs r15 and r15s ran in the fifteenth working session on the build machine of run
 r12 (15 cores, 47 GB, Debian 13.6). The flow runs at 8 threads and the ECO
 layouts at 4. Sign-off's command is ``signoff`` 1.6d.
 
@@ -164,4 +164,29 @@ required ratio: the worst of the 42 nets that still connect pins reaches 38%
 of the rule (``u_regfile/eco2_net_29``, met2 side area, 152.7 of 400); the
 other two, ``eco1_net_38`` of each step, lost their pins to the change.
 
-@R15S@
+Run r15s: the closure check's self-test at commit 573bebc
+---------------------------------------------------------
+
+Commit 573bebc makes the self-test leave the do-not-touch diodes on their
+nets; the spare diodes sit on their cluster's tie net and protect no gate.
+After run r15's make had ended, its clone was pulled to 573bebc and ran
+``make closure-check-self-test gds`` (started 12:41:45, ended 13:11:02).
+Since the check is an input of the closure stage, the closure ran again
+from the antenna stage's database: two passes of 899 and 595 s, the same
+stage check figures (slow setup +0.251 ns, slow hold +0.392 ns, fast hold
++0.100 ns), and ``5_4_closure.odb`` and ``6_final.odb`` equal to run r15's
+byte for byte (``md5sum`` before and after), so the final database and the
+GDS were not made again. The self-test then took 2,638 diodes off their
+nets, left the 118 spare diodes, and saw all five figures fail, as it must:
+
+::
+
+  closure_check: self-test, 2638 diodes taken off their nets, 118 do-not-touch diodes left
+  closure_check: slow   antenna              158 nets  (over the ratio)  FAIL
+  closure_check: FAILED at the slow corner: setup slack, hold slack, max slew, max capacitance, antenna
+  closure-check-self-test: passed, the check failed on every figure
+
+The same closure ran again at 573bebc in the working build folder, whose
+databases equal run r15's, with the same result. Run r15s is not a clean
+release run: release 1.2's ending, one clean run in which every own step
+passes, waits for a clean release run of commit 573bebc or later.
