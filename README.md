@@ -366,7 +366,7 @@ machine) is in `runs/r9_release.rst`, run r6r's (flow of commit 8d87ec0) in
 | Throughput | frame_cycles at most 256 | 256 | 256 | 256 | 256 |
 | Coverage | 90% of lines and branches | 99.81% of lines and 99.82% of branches (twiddle table's unaddressed half excluded) | passes | passes | passes |
 | ECO cells | at most 250 added or moved per revision | n/a | 104 added as sign-off counts them (106 with the diodes), 0 moved | 55 added as sign-off counts them (103 with the diodes), 0 moved | 0 added or moved: 21 spares taken, 44 nets rewired |
-| Spare cells | 1 to 2% of the placed cells; every register within the stated 250 um of a spare flop of its clock | 1,047 in 59 clusters (2.1%); 200.2 um worst on clk_core, 194.6 um on pclk; rich clusters 66.8 and 67.3 um from the ECO boxes | none taken | none taken | 21 taken, 1,026 left |
+| Spare cells | about 1 to 2% of the placed cells; every register within 250 um of a spare flop of its clock (*Spare cells*) | 1,047 in 59 clusters (2.1%); 200.2 um worst on clk_core, 194.6 um on pclk; rich clusters 66.8 and 67.3 um from the ECO boxes | none taken | none taken | 21 taken, 1,026 left |
 | Size | about 39,000 cells planned, corrected to 44,800 | 44,848 after synthesis, 51,041 placed as sign-off counts them (no fill, decap or tap cells), 41,189 logic cells | 44,958 after synthesis, 51,147 placed | 45,282 after synthesis, 51,250 placed | 44,857 after synthesis of its RTL (the layout is ECO 2's cells), 51,250 placed |
 
 ### Release 1.1 (run r12)
