@@ -286,11 +286,10 @@ each revision; run r15's databases equal run r14's byte for byte). Release
 commit. Release 1.0's records are `runs/e1_closure.rst`,
 `runs/eco_revisions.rst` and `runs/r1_release.rst`.
 
-CI (`make test` through `.ci/run`) took 19 min 34 s from a clean clone of
-commit 755e25d with an empty HOME on eight cores of the present build machine, 9 of 9 steps
+CI (`make test` through `.ci/run`) took 17 min 26 s from a clean clone of
+commit 220c8bb with an empty HOME on the present build machine, 9 of 9 steps
 passing; the flow lane through global placement is most of it. CI runs the floorplan check (with the ECO box
 rules), the corridor track check, the spare check and their self-tests on the placed database.
-The CI run at the landing of commit cd70e8d passed in 18 min 29 s.
 
 Open items:
 
