@@ -1,8 +1,8 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 49716a5..d754aa3 100644
+index 0c800da..daa9297 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -761,7 +761,7 @@ def main(argv=None):
+@@ -777,7 +777,7 @@ def main(argv=None):
      parser = argparse.ArgumentParser()
      parser.add_argument("names", nargs="*", default=list(BUILDERS))
      parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -753,13 +753,21 @@ index 9429c64..aedc57d 100644
      // sweep the assertion point over CTRL and coefficient writes
      for (int trial = 0; trial < 32; trial++) begin
 diff --git a/tests/cases/burst.hex b/tests/cases/burst.hex
-index 90f1530..846db28 100644
+index 46961ca..d30929a 100644
 --- a/tests/cases/burst.hex
 +++ b/tests/cases/burst.hex
-@@ -6411,11 +6411,11 @@
+@@ -6411,17 +6411,17 @@
  0100000018000000
  000000000000000f
  0300000a18000400
+-000000ff0000000f
++00000fff0000000f
+ 0300000c60000400
+-000000ff0000002f
++00000fff0000002f
+ 0100000ca0000400
+ 0000000000000020
+ 0300000d60000400
 -000000ff0000000f
 +00000fff0000000f
  0100001318000000

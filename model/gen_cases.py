@@ -199,6 +199,10 @@ def final_read(disable_round):
     return (disable_round + 4) * ROUND + 32
 
 
+def active_bins(schedule, beam):
+    return sum(1 for entry in schedule.beams[beam].map if entry[0])
+
+
 # Cases
 
 class Case:
@@ -267,9 +271,21 @@ def burst_case():
 
     # blocks in order 1, 2, 3, 0 from edge 32, so each beam has a sample at its own cut
     case.stream = burst(21, lambda number: (1, 2, 3, 0), 32, NoiseSource(103))
+
+    # In round 12 beam 1's first sample follows beam 0's sample at beam 0's
+    # cut by one edge, while that sample's write is deferred. Beam 0's later
+    # samples of the block move one edge on to keep two edges from beam 1's.
+    cut = 12 * ROUND
+    for edge in range(cut + 30, cut, -2):
+        move_sample(case.stream, edge, edge + 1)
+    move_sample(case.stream, cut + SLOT // 2, cut + 1)
+
     case.actions = [
         Write(24, CTRL, 0xF, False),
         status_read(10 * ROUND + 24, 0xF, 0),
+        status_read(cut + 96, 0xF, 0x2),
+        Write(cut + 160, STATUS, 0x20, False),
+        status_read(13 * ROUND + 96, 0xF, 0),
         Write(19 * ROUND + 24, CTRL, 0x0, False),
         status_read(final_read(19), 0x0, 0),
     ]
@@ -508,7 +524,8 @@ def main(argv=None):
         result = schedule.run(start, case.stream, case.actions, case.drain)
         if result.wrapped_frames:
             raise ValueError(f"{name}: {result.wrapped_frames} frames wrap in the truncation")
-        unspecified = sum(1 for frame in result.frames if frame.emitted and not frame.specified)
+        # a beam without active bins delivers nothing, so its frames may be unspecified
+        unspecified = sum(1 for frame in result.frames if frame.emitted and not frame.specified and active_bins(schedule, frame.beam))
         if unspecified and case.compare:
             raise ValueError(f"{name}: {unspecified} emitted frames are unspecified, bins cannot be compared")
 

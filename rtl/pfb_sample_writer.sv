@@ -167,17 +167,24 @@ module pfb_sample_writer
   logic [7:0]  write_addr;
   logic [15:0] write_sample;
   logic        collide;
+  logic        held;
 
   // The FIR's address register is loaded at the same edge as the write
   // registers, so the compare sees the word that the macro reads next.
   assign collide = !fir_hist_csb && fir_hist_addr == write_addr;
+
+  // A held write keeps its registers against a sample accepted one edge
+  // later. That sample comes outside the input contract and its beam is
+  // flagged, so it is dropped rather than the held sample of a beam that
+  // kept the contract.
+  assign held = collide && write_select != 3'b000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_select <= '0;
       write_upper <= 1'b0;
       write_addr <= '0;
-    end else if (accept) begin
+    end else if (accept && !held) begin
       write_select <= 3'b001 << write_index[8:7];
       write_upper <= write_index[6];
       write_addr <= {in_beam, write_index[5:0]};
@@ -187,7 +194,7 @@ module pfb_sample_writer
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
+    if (accept && !held) begin
       write_sample <= in_sample;
     end
   end
