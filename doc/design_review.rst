@@ -54,9 +54,9 @@ stays in the table and is listed under *Open items* in the README.
      - ``workload`` (all active), ``burst`` (none active, band edges)
    * - R8
      - medium
-     - Two samples at consecutive edges lose one sample while the count still reaches 32.
-     - The flag is also set on two samples at consecutive edges.
-     - ``rate``
+     - Two samples at consecutive edges lose one sample while the count still reaches 32. Where the first sample's write is deferred, a second sample that replaces it in the write registers costs the first sample's beam, which kept the contract, its frames.
+     - The flag is also set on two samples at consecutive edges. While a deferred write is held, the writer takes no new sample, so the sample one edge later is dropped and only its own, flagged beam loses frames.
+     - ``rate``; ``burst`` (round 12: beam 1's sample one edge after beam 0's deferred write, every bin of beam 0 against the model, beam 1's flag alone)
    * - R9
      - high
      - Two of four met3 tracks per row pass the via stacks, so a 200 um corridor gives 74 to 118 tracks against 129 bus nets.

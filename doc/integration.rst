@@ -265,7 +265,8 @@ Test
 
 Full scan has eight chains on ``scan_in`` and ``scan_out``. Chain 7 is on
 ``pclk``; chains 0 to 6 are on ``clk_core``. Both scan modes run both clocks at
-20 MHz with ``test_mode`` at 1.
+20 MHz with ``test_mode`` at 1. In scan capture, pulse only one of ``clk_core``
+and ``pclk`` in each capture cycle and hold ``rst_core_n`` and ``presetn`` high.
 
 =======  ==========  ===========================================
 Chain    Clock       Flip-flops
@@ -342,9 +343,12 @@ of them. The SRAM has a typical view only, so the models' figures for paths
 through an SRAM are estimates.
 
 The SDC files keep the input drivers and the 10 fF output loads with which
-the block is timed. The scan modes hold ``test_mode``, ``scan_en`` and the
-resets by case analysis and run both clocks at 20 MHz. Each port delay refers to the register nearest the mean clock arrival
-at the slow corner (``-reference_pin``).
+the block is timed. Both scan modes run both clocks at 20 MHz.
+``salp_pfb_scan_shift.sdc`` holds ``test_mode``, ``scan_en`` and both resets by
+case analysis, and ``salp_pfb_scan_capture.sdc`` holds ``test_mode`` and
+``scan_en`` only and leaves the resets free. Each port delay refers to the
+register nearest the mean clock arrival at the slow corner
+(``-reference_pin``).
 
 The abstract carries no antenna data, so ``check_antennas`` in your chip does
 not see the gates behind the block's input pins. Add ``ANTENNAGATEAREA`` to the

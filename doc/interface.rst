@@ -69,7 +69,7 @@ Bin output
 The active bins of each emitted frame leave in frequency order, bins 32 to 63,
 then 0 to 31, at most one per cycle. The bins of one frame are never mixed with
 those of another. Frames of a beam leave in the order of their cuts, and a frame
-leaves after its own cut and before the next cut of the next round, so a beam
+leaves after its own cut and before its beam's next cut, C(b, r + 1), so a beam
 delivers one frame every 256 cycles on average. The exact cycle of each bin is
 not specified. Nothing leaves for a frame that is not emitted, nor for an
 inactive bin.
@@ -80,7 +80,7 @@ APB transfers
 The port is APB3 with wait states. A transfer starts with ``apb_psel`` at 1 and
 ``apb_penable`` at 0, continues with both at 1, and completes in the cycle in
 which ``apb_pready`` is 1. The address, direction and write data must be held
-until then. A transfer takes 7 to 10 pclk cycles. A read returns its data
+until then. A transfer takes 7 to 11 pclk cycles. A read returns its data
 in the completing cycle. ``apb_pslverr`` is 1 in that cycle when the transfer
 failed, and a failed write changes nothing:
 
@@ -96,7 +96,9 @@ Registers
 =============  ====================  ======  ==============================================
 Byte address   Name                  Access  Content
 =============  ====================  ======  ==============================================
-0x0000         CTRL                  RW      bits 3:0 enable of beams 3 to 0, reset 0
+0x0000         CTRL                  RW      bits 3:0 enable of beams 3 to 0, reset 0,
+                                             bits 31:4 read 0 and are ignored when
+                                             written
 0x0004         STATUS                see     bits 3:0 running (RO), bits 7:4 rate_error
                                              (W1C), bits 31:8 read 0
 0x0800-0x0BFC  MAP[beam][bin]        RW      word beam x 64 + bin of ``u_map``
@@ -107,12 +109,13 @@ other          none                          PSLVERR, reads 0
 =============  ====================  ======  ==============================================
 
 A MAP word holds the active bit (31), the last bit of the carrier (30) and the
-phase increment in 2^−16 turns (15:0). Bits 29:16 are written as 0 and read 0.
+phase increment in 2^−16 turns (15:0). Bits 29:16 are ignored when written and
+read 0.
 
 A COEFj word holds tap 2j of the branch in bits 11:0 and tap 2j + 1 in bits
 23:12, both 12-bit two's complement, for the branch and beam of its address.
-Bits 31:24 are written as 0 and read 0. The prototype coefficient h[m] of a beam
-is tap m div 64 of branch m mod 64.
+Bits 31:24 are ignored when written and read 0. The prototype coefficient h[m]
+of a beam is tap m div 64 of branch m mod 64.
 
 STATUS bits 31:8 are free and read 0. The ECO revisions place the saturation
 flags in bits 11:8.
@@ -204,7 +207,9 @@ same history word                             lost within the input contract.
 Two samples at consecutive edges              Outside the contract. The rate-error flag of the
                                               second sample's beam is set, and the beam's
                                               frames are not specified until it is enabled
-                                              again.
+                                              again. The first sample is stored, also when
+                                              its write is deferred, so the frames of its
+                                              beam are not changed.
 STATUS write of 1 to a rate-error bit in the  The bit stays set, and the new event is not lost.
 cycle in which a new rate error is detected   From ECO 2 on the same holds for a saturation
                                               bit and a new saturation.
@@ -219,11 +224,17 @@ is asserted                                   had already acknowledged it. It is
 An APB transfer in flight when presetn is     The transfer is abandoned. Its access is
 asserted                                      performed completely or not at all.
 An APB access in the first cycle after        Held with PREADY at 0 and then performed
-presetn is released                           normally. The bridge starts no request until
-                                              four pclk edges after the release, so that its
-                                              core-reset flag has been sampled again.
-An APB access in the first cycles after       PSLVERR while the core-reset flag is still set
-rst_core_n is released                        (at most 5 pclk cycles), then performed.
+presetn is released                           normally. It completes at the 11th to 13th
+                                              pclk edge after presetn rises. The bridge
+                                              raises the request at the fifth edge, or the
+                                              sixth when the release meets an edge, so that
+                                              its core-reset flag has been sampled again,
+                                              and the transfer then takes as long as on an
+                                              idle bus.
+An APB access in the first cycles after       An access whose setup phase is sampled at one
+rst_core_n is released                        of the first five pclk edges after rst_core_n
+                                              rises can complete with PSLVERR. From the
+                                              sixth edge on it is performed.
 An SRAM write that overlaps a core reset      Undefined whether it landed. No other word of a
                                               coefficient or map SRAM changes.
 A sample offered during a core reset          Not accepted.

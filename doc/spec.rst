@@ -114,7 +114,11 @@ slot cycle 2(m − 1), so only sample 1 can meet its read, and only in slot
 cycle 0. A read that meets a write to the same word on the other port of an
 OpenRAM macro returns undefined data, so the writer defers a write by one cycle
 whenever its word is the one that the FIR reads in that cycle. One cycle is
-always enough, because the FIR's word advances by one every cycle.
+always enough, because the FIR's word advances by one every cycle. While a
+deferred write is held, the writer takes no new sample into its write
+registers. Within the contract none arrives then, and a sample one edge later
+is dropped, so the held sample is written and only the beam of the dropped
+sample, whose rate-error flag is set, loses its frames.
 
 Polyphase FIR
 ^^^^^^^^^^^^^
@@ -304,12 +308,17 @@ turn. A count per round is not enough: a source that keeps 32 samples of each
 beam per round but changes its beam order gives hops of 0 to 64 samples.
 
 Each beam checks its own window. At a cut C(b, r) that follows a live cut
-C(b, r − 1), the beam's rate-error flag (STATUS.rate_error[b]) is set if the
-number of samples of beam b accepted at edges from C(b, r − 1) up to C(b, r),
-the latter excluded, differs from 32. The flag of beam b is also set when a
-sample of beam b is accepted at the edge right after another sample, of any
-beam. After a rate error the frames of that beam are not specified until it is
-disabled and enabled again. The flag is sticky and is cleared by writing 1.
+C(b, r − 1), the beam finds a count error if the number of samples of beam b
+accepted at edges from C(b, r − 1) up to C(b, r), the latter excluded, differs
+from 32. Its rate-error flag (STATUS.rate_error[b]) is then 1 from edge
+C(b, r) + 1 on. The flag of beam b is also set when a sample of beam b is
+accepted at the edge right after another sample, of any beam. If that sample
+is accepted at edge k, the flag is 1 from edge k + 2 on. After a rate error
+the frames of that beam are not specified from the beam's last cut at or
+before the error until it is disabled and enabled again. For a count error
+that is the cut that finds it, and for two samples at consecutive edges it is
+the last cut at or before the edge of the first sample. The flag is sticky and
+is cleared by writing 1.
 
 Soft-decision bus
 ^^^^^^^^^^^^^^^^^
@@ -320,8 +329,9 @@ samples from the sdi ports at edge k is on the sdo ports from edge k + 1 on, so
 that the neighbour samples it at edge k + 2. The data stages load only
 when the valid bit of their stage is 1, so ``sdo_data`` holds the last valid
 word while ``sdo_valid`` is 0. While the core is in reset ``sdo_valid`` is 0 and
-``sdi_valid`` is ignored. The first stage is placed within 150 um of the west
-edge and the second within 150 um of the east edge.
+``sdi_valid`` is ignored. A core reset leaves ``sdo_data`` as it was. The first
+stage is placed within 150 um of the west edge and the second within 150 um of
+the east edge.
 
 Revisions
 ---------
@@ -398,8 +408,11 @@ rounds after its cut.
 
 A write of 1 to the bit clears it, and a write of 0 leaves it. A STATUS access
 acts at the clk_core edge at which the register file performs it, the edge that
-also writes CTRL or clears a rate-error bit. These rules hold at that edge, for
-the rate-error bits as for the saturation bits:
+also writes CTRL or clears a rate-error bit. The edge of an event is the edge
+from which its flag is 1: E + 1 for a saturating element loaded at edge E,
+C(b, r) + 1 for a count error found at cut C(b, r), and k + 2 for two samples
+at consecutive edges, the second accepted at edge k. These rules hold at the
+edge of the access, for the rate-error bits as for the saturation bits:
 
 - A clear and a new event of the same beam at the same edge leave the bit set,
   so no event is lost.
@@ -871,9 +884,11 @@ clk_core   clk_core   13.333 ns (75 MHz)   50 ns (20 MHz)
 pclk       pclk       20 ns (50 MHz)       50 ns (20 MHz)
 =========  =========  ===================  =====================
 
-The two clocks are asynchronous. The only crossings are the APB handshake in
-``pfb_apb_bridge`` and ``pfb_regfile``, the core-reset flag into pclk, the copy
-of presetn into clk_core and the reset synchronizers. Every register, STATUS
+The two clocks are asynchronous, and pclk may stop while no APB transfer is
+in progress. Both clocks must run while a reset is asserted, because the
+minimum lengths under *Resets* count their edges. The only crossings are the APB handshake in ``pfb_apb_bridge``
+and ``pfb_regfile``, the core-reset flag into pclk, the copy of presetn into
+clk_core and the reset synchronizers. Every register, STATUS
 included, lives in clk_core, so a later register needs no new crossing.
 
 APB handshake
@@ -891,10 +906,18 @@ of either side alone leaves no request that could be performed again. The held
 registers change only while the handshake is idle, so neither reset can change
 what the other clock is sampling.
 
-A register or SRAM access takes 2 to 3 pclk cycles for the request, 1 to 3
-clk_core cycles in the core and 2 to 3 pclk cycles for the acknowledge. An APB
-transfer on an idle bus takes 7 to 8 pclk cycles at 50 MHz, and up to 10 when
-it follows another without an idle cycle.
+A transfer is counted in pclk cycles from its setup phase to the cycle with
+PREADY, both included. The bridge raises ``req`` at the end of the setup phase.
+The core's synchronizer takes it at the second clk_core edge after that, and
+the core performs the access and raises ``ack`` three edges later, within the
+next 3 to 4 pclk cycles. ``ack`` then takes 3 pclk cycles, two in the pclk
+synchronizer and one for PREADY. Before it raises ``req``, the bridge waits
+until the previous ``ack`` has fallen through its synchronizer, which holds
+``req`` back by up to 3 pclk cycles when no idle cycle (``apb_psel`` at 0)
+precedes the setup phase, and by one cycle fewer for each idle cycle. An APB
+transfer takes 7 to 8 pclk cycles on an idle bus, where at least three idle
+cycles precede it, and at most one more for each idle cycle fewer, so up to 11
+when it follows another without an idle cycle.
 
 Resets
 ------
@@ -947,9 +970,9 @@ in test mode. The length is set by the longest chain that the reset must clear:
   160 ns.
 
 An APB access may start in the first cycle after presetn's synchronizer
-releases the pclk side. An access that starts within the first 5 pclk cycles
-after rst_core_n rises can meet the core-reset flag and complete with PSLVERR;
-from the sixth cycle on it is performed. Samples are accepted from edge 0.
+releases the pclk side. An access whose setup phase is sampled at one of the
+first five pclk edges after rst_core_n rises can complete with PSLVERR, and from
+the sixth edge on it is performed. Samples are accepted from edge 0.
 
 Modes and scan
 --------------
@@ -961,6 +984,10 @@ func          0            0          clk_core 75 MHz, pclk 50 MHz
 scan_shift    1            1          both 20 MHz
 scan_capture  1            0          both 20 MHz
 ============  ===========  =========  ==========================
+
+In scan capture the tester pulses only one of clk_core and pclk in each
+capture cycle and holds rst_core_n and presetn high, because hold is not timed
+on the paths between the two clocks.
 
 Full scan uses eight chains on ``scan_in[7:0]`` and ``scan_out[7:0]``. Chain 7
 holds the pclk flip-flops, and chains 0 to 6 the clk_core ones, balanced within

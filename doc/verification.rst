@@ -111,7 +111,9 @@ Run             Drives                              Checks                      
                                                     gives the power figure.
 ``tone``        case tone                           the tone rules without the model, and the    R1
                                                     map order of every frame
-``burst``       case burst                          every bin against the model                  R2, R5, R7, A2
+``burst``       case burst                          every bin against the model, a deferred      R2, R5, R7, A2
+                                                    write followed by a sample one edge later,
+                                                    the rate-error bits
 ``enable``      case enable                         every bin against the model, running bits,   R4
                                                     PSLVERR of a beam not yet running
 ``disable``     case disable, with a full-scale     every bin against the model, PSLVERR while   R6, A4
@@ -212,7 +214,7 @@ Type  Action
 An event's edge is the edge at which the testbench starts the APB transfer. The
 model takes a CTRL write to act at that edge plus 8, and the generator places
 every CTRL write at an edge whose distance from the cuts of the beams it changes
-is large enough that the APB latency of 7 to 10 pclk cycles cannot move
+is large enough that the APB latency of 7 to 11 pclk cycles cannot move
 it across a cut. The configuration writes must finish before edge 256 x R0; the
 testbench fails the run if they do not.
 
@@ -246,7 +248,7 @@ Case       R0    N      Nc     Ne    Nb     Flags  Design-review findings
 =========  ====  =====  =====  ====  =====  =====  ============================
 workload   82    7168   1024   5     3840   1      R1, R2, R4, R5, R7, A2
 tone       82    5888   1024   3     2816   0      R1
-burst      82    5376   1024   4     1188   1      R2, R5, R7, A2
+burst      82    5376   1024   7     1188   1      R2, R5, R7, A2
 enable     82    4864   1024   13    1664   1      R4
 disable    82    9472   1024   27    5256   1      R6, A4
 rate       82    4864   1024   13    0      0      R2, R8
@@ -346,6 +348,17 @@ Some inactive bins have the last bit set, which must not advance the carrier
 tag: bins 33, 40, 47 and 62 of beam 0, bins 8, 20, 29, 48 and 55 of beam 2,
 which lie between carriers, and bins 0, 31, 32 and 63 of beam 1. Each beam emits
 9 frames (f = 10 to 18), and you compare every bin with the model.
+
+Round 12 breaks the input contract on purpose. Beam 0's sample at its cut
+(edge 3072) has its write deferred, and beam 1's first sample of the round
+comes one edge later, at edge 3073. Beam 0's other samples of that block move
+one edge on, to edges 3075 to 3103, so that no other two samples are closer
+than two edges and every window still holds 32 samples. Beam 1's rate-error
+flag is set and beam 0's is not. A STATUS read at edge 3168 expects the rate-error bits
+0x2, a write of 0x20 at edge 3232 clears the flag, and a read in round 13
+expects 0. Beam 0's frames 12 to 18 hold the deferred sample, and you compare
+every bin of them with the model. Beam 1 has no active bin, so its frames,
+which are not specified after the flag, deliver nothing.
 
 enable
 ^^^^^^
