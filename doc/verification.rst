@@ -388,7 +388,13 @@ again with 0xF at edges 1592 and 1784 so that it acts exactly at cuts of beams
 disable
 ^^^^^^^
 
-All beams run on the full-rate round robin from edge 24. Two sequences follow:
+Each beam's 32 samples of a round arrive at full rate in one block of 64 edges
+that ends at its own cut, in the beam order 1, 2, 3, 0 from edge 0 of the
+round, and the CTRL write at edge 24 enables all beams. While beam 2 is
+disabled, its block is not accepted, so nothing is written in beam 1's slot,
+and beam 3's first sample of each block arrives in the cycle in which the FIR
+reads the history word of beam 1's last sample. The writer has no write held
+then and must store the sample. Two sequences follow:
 
 - Beam 1 is disabled at edge 3176 and enabled again at edge 3272, both between
   its cuts at 3136 and 3392. A map write of beam 1 in between expects PSLVERR,
@@ -412,7 +418,7 @@ compare every bin with the model.
 Beam 3 drives the rotator into saturation. Its filter is a boxcar, with every
 coefficient at 2,047 in place of the windowed sinc, and its input is a
 full-scale tone (amplitude 127) at the centre of bin 21 with a start phase of
-1/16 turn. The tone bin leaves the FFT with a magnitude of about 40,660 at 45
+3/8 turn. The tone bin leaves the FFT with a magnitude of about 40,660 at 45
 degrees from the axes, so its I and Q (about 28,750) stay inside 16 bits and
 nothing wraps. The increment of bin 21 is 1/8 turn (0x2000), which turns the
 bin onto an axis in every other frame, where the rotated I or Q must saturate

@@ -1,8 +1,8 @@
 diff --git a/model/gen_cases.py b/model/gen_cases.py
-index 0c800da..daa9297 100644
+index a6f7f51..077ccd3 100644
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -777,7 +777,7 @@ def main(argv=None):
+@@ -782,7 +782,7 @@ def main(argv=None):
      parser = argparse.ArgumentParser()
      parser.add_argument("names", nargs="*", default=list(BUILDERS))
      parser.add_argument("--out", default=str(pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"))
@@ -779,7 +779,7 @@ index 46961ca..d30929a 100644
  0000508001390297
  00005100ffeb01bc
 diff --git a/tests/cases/disable.hex b/tests/cases/disable.hex
-index 92d3cbb..d67e723 100644
+index 5a91e9e..5a9ee57 100644
 --- a/tests/cases/disable.hex
 +++ b/tests/cases/disable.hex
 @@ -10511,7 +10511,7 @@
@@ -814,9 +814,9 @@ index 92d3cbb..d67e723 100644
  0300002720000400
 -000000ff00000000
 +00000fff00000000
- 00003000020dfe95
- 00003080fcd40177
- 00003100fd5d043e
+ 00003000ff2a0136
+ 00003080fceb05b9
+ 00003100fee90239
 diff --git a/tests/cases/enable.hex b/tests/cases/enable.hex
 index 3a291d0..15e4545 100644
 --- a/tests/cases/enable.hex

@@ -328,14 +328,19 @@ def disable_case():
     maps[2] = map_from_carriers(carriers, random_increments(case.rng))
 
     # Beam 3 takes a full-scale tone through a boxcar, about 40,660 at the FFT
-    # output. The start phase of 1/16 turn puts that bin 45 degrees off the
-    # axes, so its I and Q stay inside 16 bits, and its increment of 1/8 turn
+    # output. Its first 32 samples fall before its first live cut, and a start
+    # phase 5/16 turn past the other cases' puts that bin 45 degrees off the
+    # axes, so its I and Q stay inside 16 bits. Its increment of 1/8 turn
     # brings it onto an axis in every other frame, where the rotator saturates.
     active, last, _ = maps[3][SATURATION_BIN]
     maps[3][SATURATION_BIN] = (active, last, SATURATION_INCREMENT)
     case.config = configuration(maps, filters=FILTERS[:3] + [BOXCAR])
-    tone = ToneSource([SATURATION_BIN] * BEAMS, FULL_SCALE, SATURATION_PHASE)
-    case.stream = round_robin(37, ToneOnOneBeam(NoiseSource(105), tone, 3))
+    tone = ToneSource([SATURATION_BIN] * BEAMS, FULL_SCALE, SATURATION_PHASE + 0.3125)
+
+    # Each beam's 32 samples come in one block that ends at its own cut. While
+    # beam 2 is disabled no sample is written in beam 1's slot, and beam 3's
+    # first sample meets the FIR's read of the word that was written last.
+    case.stream = burst(37, lambda number: (1, 2, 3, 0), 0, ToneOnOneBeam(NoiseSource(105), tone, 3))
 
     actions = [Write(24, CTRL, 0xF, False)]
 
