@@ -136,6 +136,69 @@ proc distance {inst x y} {
   return [expr {abs($ix - $x) + abs($iy - $y)}]
 }
 
+# Move registers off the trunk nets
+# The tree builder can drive a lone sink straight from a trunk buffer. Run
+# r16 hung spare_c46_flop_1 on clknet_4_11_0, whose 23 buffers, spread over
+# 800 um with the far-sink copies and SRAM feeds added below, gave it 0.639 ns
+# of clock slew at the typical corner. Each register on a net that drives
+# tree buffers moves to the nearest leaf buffer of the same tree.
+proc tree_top {inst} {
+  for {set depth 0} {$depth < 30} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} { set driver [$term getInst] }
+    }
+    if {$driver eq "" || ![string match clkbuf_* [$driver getName]]} { return [$net getName] }
+    set inst $driver
+  }
+  error "cts: no top found above [$inst getName]"
+}
+set leaves_by_tree [dict create]
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_* [$inst getName]]} {
+    dict lappend leaves_by_tree [tree_top $inst] $inst
+  }
+}
+set moved_registers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set tree_sinks 0
+  set registers {}
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    set master [$inst getMaster]
+    if {[$term isOutputSignal]} {
+      set driver $inst
+    } elseif {[string match clkbuf_* [$inst getName]]} {
+      incr tree_sinks
+    } elseif {[$master isSequential] && [[$term getMTerm] getName] eq "CLK" && ![string match *dlclkp* [$master getName]]} {
+      lappend registers $term
+    }
+  }
+  if {$driver eq "" || ![string match clkbuf_* [$driver getName]] || $tree_sinks == 0 || [llength $registers] == 0} continue
+  set top [tree_top $driver]
+  if {![dict exists $leaves_by_tree $top]} {
+    error "cts: no leaf buffer under $top for the registers on [$net getName]"
+  }
+  set leaves [dict get $leaves_by_tree $top]
+  foreach term $registers {
+    lassign [[$term getInst] getLocation] x y
+    set nearest ""
+    set best 1e30
+    foreach leaf $leaves {
+      set d [distance $leaf $x $y]
+      if {$d < $best} { set best $d; set nearest $leaf }
+    }
+    $term disconnect
+    $term connect [[$nearest findITerm X] getNet]
+    puts [format "cts: %s moved from %s to %s, %.0f um away" [[$term getInst] getName] [$net getName] [$nearest getName] [expr {$best / 1000.0}]]
+    incr moved_registers
+  }
+}
+puts "cts: $moved_registers registers moved off trunk nets"
+
 # Hang each gate on the nearest leaf for now
 set tree_buffers [core_tree_buffers $block]
 foreach term $clock_gates {
