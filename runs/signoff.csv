@@ -1,18 +1,18 @@
 name,figure,value
 salp_pfb,bench_frame_cycles,256
-salp_pfb,cell_area_um2,485630
+salp_pfb,cell_area_um2,486104
 salp_pfb,core_area_um2,4.86316e+06
 salp_pfb,die_area_um2,4.96654e+06
 salp_pfb,excepted_endpoints,1388
 salp_pfb,exceptions,14
-salp_pfb,hold_slack_ns,0.099318
+salp_pfb,hold_slack_ns,0.097189
 salp_pfb,max_delays_ns,13.333
 salp_pfb,period_ns,13.333
-salp_pfb,power_mw,119.789
-salp_pfb,setup_slack_ns,0.25258
-salp_pfb,synth_cells,44848
-salp_pfb,timed_endpoints,36278
-salp_pfb,wire_length_um,2.53444e+06
+salp_pfb,power_mw,119.625
+salp_pfb,setup_slack_ns,0.539764
+salp_pfb,synth_cells,44850
+salp_pfb,timed_endpoints,36290
+salp_pfb,wire_length_um,2.52518e+06
 salp_pfb_eco1,bench_frame_cycles,256
 salp_pfb_eco1,cell_area_um2,486361
 salp_pfb_eco1,core_area_um2,4.86316e+06
