@@ -411,7 +411,7 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - high
      - In run r12, ECO 1 had put ``u_fft/u_scale_i/eco1_net_54`` (21 um) and the select net on met4, so the trial could clear neither pair of select inputs without changing met4.
      - ECO 1 and ECO 2 give met4 no capacity for their changed nets' guides. ECO 3 picks the first pair of select inputs whose nets are off the held layers and fails when none is.
-     - Run r13: ECO 1 still put 21 of its 148 changed nets on met4, none of them a net that ECO 3 rewires, so the fix narrows the case and does not close it. Run r14: 22 of ECO 1's 148 and 5 of ECO 2's 95 changed nets have met4 wire, none of them a net that ECO 3 rewires. Open.
+     - Run r13: ECO 1 still put 21 of its 148 changed nets on met4, none of them a net that ECO 3 rewires, so the fix narrows the case and does not close it. Run r14: 22 of ECO 1's 148 and 5 of ECO 2's 95 changed nets have met4 wire, none of them a net that ECO 3 rewires. Run r17, on the base laid out again for the mended sample writer: ECO 1's route put ``u_fft/last_re[19]`` and ``u_fft/last_re[21]``, two of the scaling step's inputs that ECO 3 rewires, on met4 (two and one segments; both are short met1 nets in the base), and ECO 3's layout stopped. Open.
    * - T3
      - high
      - With every other wire held, the router left three violations against FFT nets beside the scaling steps through 40 iterations.
@@ -441,7 +441,7 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - high
      - A base net that ECO 3 taps (core reset, ``req_wdata[8]``, the CTRL decode) may carry met4, and ECO 3 then stops.
      - Not fixed: routing only the new branch with the net's old wire held is not built. The layout fails with the net's name.
-     - Runs r13 and r14: none of the base nets that ECO 3 rewires had wire on a held layer. Open.
+     - Runs r13 and r14: none of the base nets that ECO 3 rewires had wire on a held layer. Run r17: the layout stopped on ``u_fft/last_re[19]``, a net that ECO 1 had routed onto met4 (row T2). Open.
    * - R3
      - high
      - The gate plan depends on ECO 1's mapping (mux2i with and2 and nor2 inputs) and on net names.
@@ -516,9 +516,9 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - medium
      - The closure check's self-test takes every diode off its net in memory so that the antenna figure must fail. With the spare fabric it reached a do-not-touch spare diode, which the database will not disconnect (ODB-0370), and stopped before the antenna figure, so the self-test saw four of five figures fail and failed. No run before the release run r15 had run it on a base with spares.
      - The self-test leaves the do-not-touch diodes on their nets: the spare diodes sit on their cluster's tie net and protect no gate (commit 573bebc). The check itself, which the closure runs, takes no diode off and is unchanged in effect.
-     - Run r15: ``make closure-check-self-test`` failed in the release run, its only own step that failed. Run r15s, the same build at commit 573bebc: the closure ran again (its check is one of its inputs) and gave the same database byte for byte, and the self-test took 2,638 diodes off, left the 118 spare diodes, and saw all five figures fail as required. A clean release run of 573bebc has not run. Open until it has.
+     - Run r15: ``make closure-check-self-test`` failed in the release run, its only own step that failed. Run r15s, the same build at commit 573bebc: the closure ran again (its check is one of its inputs) and gave the same database byte for byte, and the self-test took 2,638 diodes off, left the 118 spare diodes, and saw all five figures fail as required. Run r17, the clean release run of release 1.3 (commit 8359f8b, which holds 573bebc): the self-test passed in the make.
    * - T11
      - medium
      - Sign-off's port skew at the slow corner reads 0.368 ns in the base of release 1.2 (limit 0.5 ns) against 0.163 ns in release 1.1 (run r12). The latest port registers are the head of a clk_core scan chain, ``u_fft/u_stage0/u_butterfly/line_re[44]`` (3.777 ns on the flow's extraction against a mean of 3.338 ns over the port registers), and the valid flops of the bin and soft-decision outputs (3.562 and 3.584 ns). The clock tree stage aligned them within its 0.25 ns window on placement parasitics, and moved ``bin_valid`` to another leaf at an expected +0.196 ns.
      - Not fixed in release 1.2. The cause was not traced further; the spares' stitching gave the chains other heads than in release 1.1, and the extraction moves the long clock wires as it did at the SRAMs (row T8).
-     - Run r15: sign-off's ``clocks`` passes in every revision (0.368, 0.367, 0.366 and 0.366 ns); ``make check-port-skew`` reports the arrivals. Open.
+     - Run r15: sign-off's ``clocks`` passes in every revision (0.368, 0.367, 0.366 and 0.366 ns); ``make check-port-skew`` reports the arrivals. Run r17 (release 1.3): 0.345, 0.344 and 0.344 ns in the base, ECO 1 and ECO 2, the latest being ``u_sd_pipe/sdo_valid`` (3.674 ns on the flow's extraction), ``u_reorder_buffer/bin_valid`` and ``read1_last`` at a scan chain's head (3.666 ns) against a mean of 3.328 ns. Open.

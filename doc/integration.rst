@@ -7,23 +7,26 @@ function is in *Salp-PFB specification* and the ports and registers in
 rounding and saturation at the FFT output, ECO 2 on top of it with the
 sticky saturation flags in STATUS, and ECO 3 on top of ECO 2 with a CTRL bit
 that selects the base's truncation, made from spare cells in metal only
-(*Revisions* in the specification). ECO 3 is the latest and holds all three
-changes. Each revision has its own sign-off configuration, and all four gave
-SIGNOFF PASS under the release bars in run r15, the release run of release
-1.2 (commit cd70e8d); release 1.1's three passed in run r12 (commit 574eb34).
-The README says what is signed off and what is open, with the run and commit
-of each figure. ``make handoff`` builds the hand-off views of all four
-revisions from their routed databases.
+(*Revisions* in the specification). Each revision has its own sign-off
+configuration. Release 1.3 (commit 8359f8b) mends the sample writer, and its
+base, ECO 1 and ECO 2 gave SIGNOFF PASS under the release bars in run r17,
+its release run. Its ECO 3 layout does not build yet, because ECO 1's route
+put two of the nets that ECO 3 rewires on met4, which ECO 3 must leave as it
+is. ECO 3 as a layout exists only in release 1.2 (run r15, commit cd70e8d),
+whose four revisions carry the sample writer's fault. The README says what is
+signed off and what is open, with the run and commit of each figure. ``make
+handoff`` builds the hand-off views of every revision that has a routed
+database.
 
 Outline and pins
 ----------------
 
-The block is a 2:1 rectangle of 3151.68 x 1575.84 um (runs r12 and r15) with
+The block is a 2:1 rectangle of 3151.68 x 1575.84 um (runs r12, r15 and r17) with
 its long edges north and south. The outline is the same in every revision,
 because the ECOs keep the outline, the pins and the pin order; sign-off's
-``frozen`` holds each ECO revision to them. In run r15 the standard cells and
-the nine SRAMs fill 45.28% of the core in the base, 45.30% in ECO 1 and
-45.31% in ECO 2 and ECO 3 (own outline check; 44.14% at the floorplan). The pin order is
+``frozen`` holds each ECO revision to them. In run r17 the standard cells and
+the nine SRAMs fill 45.29% of the core in the base, 45.30% in ECO 1 and
+45.32% in ECO 2 (own outline check; 44.15% at the floorplan). The pin order is
 ``flow/pin_order.cfg``:
 
 =======  =============================================================
@@ -45,7 +48,7 @@ Power
 The block's supply pins are its met5 horizontal straps, which are part of the
 chip grid. Connect the chip grid to them on met5.
 
-Sign-off of run r15 gives each revision's power at the typical corner
+Sign-off of run r17 gives each revision's power at the typical corner
 (tt_025C_1v80) on the testbench's workload run. The activity comes from a
 simulation without cell delays, and glitch power is not included. Each SRAM is
 charged with the power of the macro's typical-only Liberty view plus the 5 mW
@@ -53,20 +56,22 @@ per SRAM that the specification assumes, so the power figures are estimates.
 The static drop inside the block is computed at that power with ideal supplies
 on every met5 strap, not with the chip's bumps, and is an estimate as well.
 
-============================  =================  =================  =================  =================
-Figure (run r15, estimates)   Base               ECO 1              ECO 2              ECO 3
-============================  =================  =================  =================  =================
-Power, total                  119.79 mW          119.83 mW          119.86 mW          119.87 mW
-Power in the nine SRAMs       71.15 mW           71.15 mW           71.15 mW           71.15 mW
-Clock power                   12.49 mW           12.50 mW           12.51 mW           12.51 mW
-Static drop on VPWR           0.625 mV (0.035%)  0.625 mV (0.035%)  0.625 mV (0.035%)  0.625 mV (0.035%)
-Static drop on VGND           0.702 mV (0.039%)  0.702 mV (0.039%)  0.702 mV (0.039%)  0.702 mV (0.039%)
-============================  =================  =================  =================  =================
+============================  =================  =================  =================
+Figure (run r17, estimates)   Base               ECO 1              ECO 2
+============================  =================  =================  =================
+Power, total                  119.63 mW          119.67 mW          119.70 mW
+Power in the nine SRAMs       71.15 mW           71.15 mW           71.15 mW
+Clock power                   12.30 mW           12.31 mW           12.32 mW
+Static drop on VPWR           0.625 mV (0.035%)  0.625 mV (0.035%)  0.625 mV (0.035%)
+Static drop on VGND           0.702 mV (0.039%)  0.702 mV (0.039%)  0.702 mV (0.039%)
+============================  =================  =================  =================
 
 Release 1.1's base read 118.67 mW in run r12. Release 1.2's base reads
 1.12 mW more: 0.79 mW in the clock network and 0.41 mW in the flip-flops,
 which now include 118 clocked spare flops, against 0.08 mW less in the
-combinational cells (sign-off's power groups of runs r12 and r15).
+combinational cells (sign-off's power groups of runs r12 and r15). Release
+1.3's base reads 119.63 mW in run r17, release 1.2's ECO 3 read 119.87 mW in
+run r15.
 
 The 3% drop limit of the specification holds on each rail and is shared
 between the block and the chip grid above it. Agree the split before the chip
@@ -135,29 +140,30 @@ clk_core 3.125 to 3.478 ns slow, port skew 0.210 ns).
 ECO 1 changes no clock net's pins; ECO 2 hangs its nine flip-flops on four
 existing leaves (specification, *ECO 2*).
 
-Release 1.2 adds the spare flops to the tree and delays some SRAM clocks
-(specification, *Spare cells* and *SRAM read capture*). On run r15's closed
-base (the clean release run of release 1.2; own port-skew check and ``make
-clock-report`` on the flow's extraction), clk_core reaches its port
-registers as follows, and the chip should plan its clocks on these figures:
+Release 1.2 adds the spare flops to the tree and delays some SRAM clocks, and
+release 1.3 moves registers off trunk nets (specification, *Spare cells*,
+*SRAM read capture* and *Clock tree*). On run r17's closed base (the clean
+release run of release 1.3; own port-skew check and ``make clock-report`` on
+the flow's extraction), clk_core reaches its port registers as follows, and
+the chip should plan its clocks on these figures:
 
 ==========  =====================  =====================
 Clock       ss_100C_1v60           ff_n40C_1v95
 ==========  =====================  =====================
-clk_core    3.202 to 3.777 ns      1.203 to 1.434 ns
-pclk        0.971 to 1.008 ns      0.373 to 0.390 ns
+clk_core    3.073 to 3.674 ns      1.160 to 1.375 ns
+pclk        0.973 to 0.998 ns      0.375 to 0.385 ns
 ==========  =====================  =====================
 
-By group at the slow corner: sample inputs 3.284 to 3.421 ns, soft-decision
-inputs 3.202 to 3.382 ns, soft-decision outputs 3.296 to 3.584 ns, bin
-outputs 3.285 to 3.562 ns, scan inputs 3.208 to 3.777 ns. The free registers
-lie at 2.426 to 3.784 ns (mean 3.403 ns) slow and 0.925 to 1.438 ns (mean
-1.294 ns) fast, in 6 to 9 clock cells. Sign-off's port skew is 0.368 ns at
-the slow corner (limit 0.5 ns), wider than release 1.1's 0.163 ns: a scan
-chain's head and the valid flops of the bin and soft-decision outputs arrive
-late (design review row T11). ECO 1, ECO 2 and ECO 3 keep the slow-corner
-arrivals at the port registers within 0.02 ns of the base's (ECO 3: clk_core
-3.195 to 3.763 ns; sign-off's port skew 0.367, 0.366 and 0.366 ns).
+By group at the slow corner: sample inputs 3.191 to 3.247 ns, soft-decision
+inputs 3.145 to 3.364 ns, soft-decision outputs 3.337 to 3.674 ns, bin
+outputs 3.231 to 3.666 ns, scan inputs 3.073 to 3.666 ns. The free registers lie at
+2.937 to 3.720 ns (mean 3.328 ns) slow and 1.114 to 1.399 ns (mean 1.264 ns)
+fast, in 7 to 8 clock cells.
+Sign-off's port skew is 0.345 ns at the slow corner (limit 0.5 ns), wider
+than release 1.1's 0.163 ns: the valid flops of the bin and soft-decision
+outputs and a scan chain's head arrive late (design review row T11). ECO 1
+and ECO 2 keep the port registers' arrivals (sign-off's port skew 0.344 and
+0.344 ns).
 
 The release 1.0 figures above are kept for comparison only. On run r3c's routed base (an earlier state of the
 release 1.1 flow, sign-off's own parasitics), clk_core reached its port
@@ -206,15 +212,17 @@ constraint.
   disabled and its ``running`` bit reads 0. ECO 3 is made from spare cells in
   metal and via layers only (met1 to met3 and the vias below met3): a mask
   change of ECO 2 on li1, met1, met2, met3 and their vias, with met4, met5,
-  via3, via4 and every placement as ECO 2 left them. It gives SIGNOFF PASS
-  under the release bars in run r15, and ``make eco3-handoff`` builds its
-  views into ``build/eco3/handoff``.
+  via3, via4 and every placement as ECO 2 left them. Its layout was signed
+  off under the release bars in release 1.2 (run r15). On release 1.3's ECO 2
+  it does not build yet, and ``make eco3-handoff`` then has no database to
+  write views from.
 
 Spare cells
 -----------
 
-From release 1.2 the base carries 1,047 spare cells in 59 clusters spread over
-the standard-cell area (run r15; ``runs/r15_spares.png``), clear of the SRAMs,
+From release 1.2 the base carries spare cells in clusters spread over the
+standard-cell area, 1,085 cells in 61 clusters in release 1.3 (run r17;
+``runs/r17_spares.png``), clear of the SRAMs,
 the soft-decision corridor and the ECO boxes. Every register lies within
 250 um of a spare flip-flop on its own clock. A cluster holds inverters,
 NAND, NOR, AND, AND-OR, XOR and mux2 gates, a buf_4, a buf_8, two diodes, a
@@ -224,12 +232,11 @@ the FFT output registers and the register file. A later change of function
 can use them in metal and via layers alone; the specification's *Spare cells*
 lists the sets, and ``make check-spares`` reports which spares a database
 uses. The spares are 2.1% of the placed cells (power in *Power* above).
-ECO 1 and ECO 2 take none. ECO 3 took 21 of them in run r15, from clusters
-c17 (beside the register file), c30, c42, c44, c45 and c49 (beside the FFT
-output); the spare report of ``make eco3-check-spares`` lists them, and
-1,026 remain for a later metal change (ties counted): 115 clk_core and 2
-pclk flops, 42 buf_8 and 59 buf_4 repeaters, 118 diodes, 120 inverters, 108
-nand2, 105 nor2, 45 and2, 58 a21o, 45 a21oi, 45 o21ai, 47 xor2 and 58 mux2.
+ECO 1 and ECO 2 take none, so in release 1.3 all of them are free (ties
+counted): 120 clk_core and 2 pclk flops, 47 buf_8 and 61 buf_4 repeaters, 122
+diodes, 126 inverters, 112 nand2, 112 nor2, 49 and2, 63 a21o, 49 a21oi, 49
+o21ai, 49 xor2, 63 mux2 and 61 ties. Every clk_core register lies within
+218.0 um of a spare flop and every pclk register within 189.7 um (run r17).
 
 Checking a bit-true model against ECO 1
 ---------------------------------------
@@ -271,10 +278,10 @@ and ``pclk`` in each capture cycle and hold ``rst_core_n`` and ``presetn`` high.
 =======  ==========  ===========================================
 Chain    Clock       Flip-flops
 =======  ==========  ===========================================
-0 to 6   clk_core    792 or 793 each in the base of release 1.2
-                     (run r15, spare flops included; release
-                     1.1: 776 each); in ECO 2 and ECO 3 chains
-                     1 and 2 hold 800 and 794
+0 to 6   clk_core    793 or 794 each in the base of release 1.3
+                     (run r17, spare flops included; release
+                     1.1: 776 each); in ECO 2 chains 1 to 3
+                     hold 801, 794 and 794
 7        pclk        77 (release 1.1: 75)
 =======  ==========  ===========================================
 

@@ -1007,9 +1007,9 @@ taps, buffering and the clock tree. The first synthesis replaces the plan's
 estimate of the area. The figures of the current outline, and the run that
 measured them, are in the README.
 
-The RTL is frozen at commit 137ab82. On its netlist (TAPS = 5, 5,507 scan
+The base RTL is frozen at commit c82e970. On its netlist (TAPS = 5, 5,507 scan
 flip-flops) the 44% floorplan gives a die of 3151.68 x 1575.84 um, that is
-4,966,543 um2, with a core of 4,863,160 um2 and 44.14% utilization. This die
+4,966,543 um2, with a core of 4,863,160 um2 and 44.15% utilization. This die
 area is the outline goal of the sign-off configuration (``die_area_um2``).
 
 The nine macros (479.78 x 397.5 um) stand in two rows, 60 um apart within a
@@ -1188,7 +1188,10 @@ From release 1.1 the clock gates do not set the tree's depth:
    two gates keep their fixed places) and is taken off the clock.
 2. One call of the tree builder builds the free register tree of each clock
    and each gate's own tree as separate roots, so no latency balancing
-   against the gates takes place.
+   against the gates takes place. A register that the builder drives
+   straight from a trunk buffer moves to the nearest leaf of its tree,
+   because the feed and split buffers that later steps hang on trunk nets
+   load them down (0.64 ns of clock slew at such a register in run r16).
 3. Each gate is hung on the register tree at the buffer whose arrival, plus
    the gate's own branch delay down to its registers, comes nearest the free
    registers' mean, early rather than late. A buffer more than 300 um from

@@ -149,6 +149,26 @@ r15s   573bebc  closure and its check's     +0.251 (4)   0.000   +0.100  −    
                 self-test again on r15's
                 build: same database,
                 self-test passes
+r16    c82e970  make signoff --release      −            −       −       −           −      −                   −
+                from an empty build,
+                pulled to be8c4c5 in
+                global placement: stopped
+                in the clock tree stage
+                (clock slew 0.639 ns)
+r16d   8359f8b  r16's build on from the     −            −       −       0           −      −                   −
+                clock tree, beside r17;
+                stopped in the closure
+r17    8359f8b  make signoff --release      +0.540 (7)   0.000   +0.097  0           0      50,875 placed (9)   486,104 um2, 45.29%
+                from an empty build:
+                base, ECO 1 and ECO 2
+                SIGNOFF PASS, release
+                1.3; ECO 3's layout
+                stopped (met4 on nets it
+                rewires)
+r17r   8359f8b  --record on copies of       +0.540 (7)   0.000   +0.097  −           0      as r17              as r17
+                r17's base, ECO 1 and
+                ECO 2, one at a time:
+                each SIGNOFF PASS
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -177,7 +197,8 @@ the layout takes.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r15_release.rst`` (r15 and r15s), ``r12_release.rst`` (r10 to
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r15_release.rst`` (r15 and r15s), ``r17_release.rst`` (r16, r16d, r17 and r17r), ``r12_release.rst`` (r10 to
 r12r). From run c1 on, timing is at both corners with propagated clocks. From
-run p1 on, the RTL is that of commit 137ab82, and the commit column gives the
-flow scripts that made the run.
+run p1 to run r15s the RTL is that of commit 137ab82, from run r16 on that
+of commit c82e970, and the commit column gives the flow scripts that made the
+run.
