@@ -86,7 +86,7 @@ build/eco1/pfb_fft_scale.blif: $(STAMPS)/eco1_patch.sha256 build/eco1/src/design
 	$(call eco_patch,eco1,pfb_fft_scale)
 
 # The layout script on the base's final database
-$(eval $(call stamp,eco1_layout,$(FLOW_DIR)/6_final.odb $(ECO_BOXES) build/eco1/pfb_fft_scale.blif flow/eco1.tcl flow/detail_route_retry.tcl flow/eco_antenna.tcl flow/check_routes.py flow/corners.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS),eco_threads=$(ECO_THREADS)))
+$(eval $(call stamp,eco1_layout,$(FLOW_DIR)/6_final.odb $(ECO_BOXES) build/eco1/pfb_fft_scale.blif flow/eco1.tcl flow/detail_route_retry.tcl flow/eco_antenna.tcl flow/eco_low_route.tcl flow/eco_finish.tcl flow/check_routes.py flow/corners.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS),eco_threads=$(ECO_THREADS)))
 build/eco1/6_final.odb: $(STAMPS)/eco1_layout.sha256 $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST)
 	$(call eco_layout,eco1,ECO_START_DB=$(FLOW_DIR)/6_final.odb ECO_BOXES=$(ECO_BOXES) ECO_PATCH=build/eco1/pfb_fft_scale.blif ECO_DIR=build/eco1)
 
@@ -115,7 +115,7 @@ build/eco2/1_synth_flat.blif: $(STAMPS)/eco2_flat.sha256 build/eco2/1_synth.v
 	yosys -q -l build/eco2/logs/flatten.log -p 'read_liberty -lib $(ECO_LIB); read_liberty -lib $(SRAM_FLOW_LIB); read_verilog build/eco2/1_synth.v; hierarchy -top salp_pfb; setattr -mod -unset keep_hierarchy A:keep_hierarchy; flatten; write_blif -impltf -cname $@'
 
 # The layout script on revision 1's final database
-$(eval $(call stamp,eco2_layout,build/eco1/6_final.odb $(ECO_BOXES) build/eco2/1_synth_flat.blif flow/eco2.tcl flow/detail_route_retry.tcl flow/eco_antenna.tcl flow/check_routes.py flow/corners.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS),eco_threads=$(ECO_THREADS)))
+$(eval $(call stamp,eco2_layout,build/eco1/6_final.odb $(ECO_BOXES) build/eco2/1_synth_flat.blif flow/eco2.tcl flow/detail_route_retry.tcl flow/eco_antenna.tcl flow/eco_low_route.tcl flow/eco_finish.tcl flow/check_routes.py flow/corners.tcl $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST) $(CONSTRAINTS),eco_threads=$(ECO_THREADS)))
 build/eco2/6_final.odb: $(STAMPS)/eco2_layout.sha256 $(SRAM_FLOW_LIB) $(SRAM_FLOW_LIB_FAST)
 	$(call eco_layout,eco2,ECO_START_DB=build/eco1/6_final.odb ECO_BOXES=$(ECO_BOXES) ECO_NETLIST=build/eco2/1_synth_flat.blif ECO_LIBERTY=$(ECO_LIB) ECO_DIR=build/eco2)
 

@@ -4,6 +4,7 @@ read_db $::env(ECO_START_DB)
 source flow/corners.tcl
 source flow/detail_route_retry.tcl
 source flow/eco_antenna.tcl
+source flow/eco_low_route.tcl
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
 set_dont_use {sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 sky130_fd_sc_hd__lpflow_*}
@@ -39,6 +40,7 @@ proc cell_state {} {
   return $cells
 }
 set pins_before [net_pins]
+set held_before [held_wiring_nets]
 set cells_before [cell_state]
 puts "eco2: [dict size $cells_before] cells in the start database, filler aside"
 
@@ -1173,28 +1175,18 @@ detailed_route_retry $eco_dir/eco2_drc.rpt $eco_dir/eco2_route.log
 # Repair the antennas of the changed nets and of every net that the route
 # left over the rule (flow/eco_antenna.tcl)
 eco_repair_antennas eco2 [changed_nets $pins_before] $eco_dir 15
-
-# Fill the rows
-filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-check_placement -verbose
-global_connect
 check_count final $cells_before $cell_limit
 
-# Check the routes of the changed nets
-# The database is written under a temporary name, and takes its own name
-# only once every pin of those nets is reached.
+# Hand the routed database to a session of its own
+# That session routes again on met1 to met3 every net that this one's routes
+# took onto met4, fills the rows and writes the final views
+# (flow/eco_finish.tcl, flow/eco_low_route.tcl).
 set changed [changed_nets $pins_before]
 set list [open $eco_dir/eco2_changed_nets.txt w]
 puts $list [join $changed "\n"]
 close $list
-puts "eco2: checking the routes of [llength $changed] changed nets"
-write_db $eco_dir/6_final.unchecked.odb
-if {[catch {exec env CHECK_DB=$eco_dir/6_final.unchecked.odb CHECK_NETS=$eco_dir/eco2_changed_nets.txt \
-    openroad -python -no_init -exit flow/check_routes.py 2>@1} result]} {
-  puts $result
-  error "eco2: changed nets are not fully routed"
-}
-puts [lindex [split $result "\n"] end]
-file rename -force $eco_dir/6_final.unchecked.odb $eco_dir/6_final.odb
-write_def $eco_dir/6_final.def
-write_verilog $eco_dir/6_final.v
+set list [open $eco_dir/eco2_held_before.txt w]
+puts $list [join [dict keys $held_before] "\n"]
+close $list
+write_db $eco_dir/eco2_routed.odb
+exec env ECO_TAG=eco2 ECO_DIR=$eco_dir openroad -no_init -threads $::env(THREADS) -exit flow/eco_finish.tcl >@ stdout 2>@ stdout
