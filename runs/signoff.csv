@@ -20,14 +20,14 @@ salp_pfb_eco1,die_area_um2,4.96654e+06
 salp_pfb_eco1,eco_cells,103
 salp_pfb_eco1,excepted_endpoints,1388
 salp_pfb_eco1,exceptions,14
-salp_pfb_eco1,hold_slack_ns,0.094399
+salp_pfb_eco1,hold_slack_ns,0.092257
 salp_pfb_eco1,max_delays_ns,13.333
 salp_pfb_eco1,period_ns,13.333
-salp_pfb_eco1,power_mw,119.671
-salp_pfb_eco1,setup_slack_ns,0.530457
+salp_pfb_eco1,power_mw,119.672
+salp_pfb_eco1,setup_slack_ns,0.411555
 salp_pfb_eco1,synth_cells,44960
 salp_pfb_eco1,timed_endpoints,36290
-salp_pfb_eco1,wire_length_um,2.53077e+06
+salp_pfb_eco1,wire_length_um,2.53078e+06
 salp_pfb_eco2,bench_frame_cycles,256
 salp_pfb_eco2,cell_area_um2,487499
 salp_pfb_eco2,core_area_um2,4.86316e+06
