@@ -5,9 +5,10 @@
 # above met3 in the start database (ECO_TAG_held_before.txt) and the nets
 # whose pins the revision changed (ECO_TAG_changed_nets.txt). Routes again on
 # met1 to met3 every net that gained wire there (flow/eco_low_route.tcl; the
-# first detailed route of this session, so that its top layer holds), fails
-# when a net is over the antenna rule after it, fills the rows and writes
-# 6_final.odb, .def and .v once every pin of the changed nets is reached.
+# first detailed route of this session, so that its top layer holds), gives
+# the nets then over the antenna rule diodes and routes them again the same
+# way, fills the rows and writes 6_final.odb, .def and .v once every pin of
+# the changed nets is reached.
 
 set tag $::env(ECO_TAG)
 set eco_dir $::env(ECO_DIR)
@@ -33,10 +34,8 @@ puts "$tag: finish: [dict size $held_before] nets had wire on met4 or a via abov
 # Route the raised nets on met1 to met3
 set_global_routing_layer_adjustment met4 1.0
 eco_route_low $tag $held_before $eco_dir 2
-set left [eco_antenna_nets $eco_dir/${tag}_antenna.rpt]
-if {[llength $left] > 0} {
-  error "$tag: [llength $left] nets over the antenna rule after the low route: [lrange $left 0 9]"
-}
+eco_repair_antennas_low $tag $eco_dir 3
+eco_route_low $tag $held_before $eco_dir 1
 
 # Fill the rows
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}

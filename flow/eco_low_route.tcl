@@ -90,84 +90,162 @@ proc nets_raised {before} {
   return [lsort $names]
 }
 
-proc eco_route_low {tag before eco_dir rounds} {
+# Route NAMES again on met1 to met3, with every other wire left as it is
+proc route_low_nets {tag names report} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
+  global_route -start_incremental -allow_congestion
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental -allow_congestion
+
+  # Set the other nets' guides aside
+  set kept [dict create]
+  foreach net [$block getNets] {
+    if {[$net getName] in $names} continue
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] > 0} {
+      dict set kept [$net getName] $guides
+      $net clearGuides
+    }
+  }
+
+  # Guide each net in one box on li1 to met3
+  # The global route still gave such nets guides on met4, with its capacity
+  # taken, and the detailed route follows a guide on met4 (probe on run r17's
+  # ECO 1: 27 of 28 nets came back on met4). Each net gets the box of its
+  # cells, widened by one global-route cell on each side, on li1 to met3, as
+  # ECO 3 guides its critical nets.
+  set grid [expr {69 * [$block getDbUnitsPerMicron] / 10}]
+  foreach name $names {
+    set net [$block findNet $name]
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach term [$net getITerms] {
+      set box [[$term getInst] getBBox]
+      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    }
+    set x0 [expr {int(floor($x0 / $grid) - 1) * $grid}]; set y0 [expr {int(floor($y0 / $grid) - 1) * $grid}]
+    set x1 [expr {int(ceil($x1 / $grid) + 1) * $grid}]; set y1 [expr {int(ceil($y1 / $grid) + 1) * $grid}]
+    $net clearGuides
+    set rect [odb::Rect]
+    $rect init $x0 $y0 $x1 $y1
+    foreach {layer via} {li1 met1 met1 met1 met1 met2 met2 met2 met2 met3 met3 met3} {
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+    }
+  }
+
+  set_routing_layers -signal met1-met3 -clock met3-met4
+  detailed_route -output_drc $report -verbose 1
+  set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
+
+  # Put the other nets' guides back
+  dict for {name guides} $kept {
+    set net [$block findNet $name]
+    foreach guide $guides {
+      lassign $guide layer via x0 y0 x1 y1 congested jumper term
+      set rect [odb::Rect]
+      $rect init $x0 $y0 $x1 $y1
+      set copy [odb::dbGuide_create $net $layer $via $rect $congested]
+      $copy setIsJumper $jumper
+      $copy setIsConnectedToTerm $term
+    }
+  }
+
+  set violations [exec sh -c "grep -c 'violation type' $report || true"]
+  if {$violations > 0} {
+    error "$tag: the route on met1 to met3 left $violations violations, see $report"
+  }
+}
+
+proc eco_route_low {tag before eco_dir rounds} {
   for {set round 1} {$round <= $rounds} {incr round} {
     set raised [nets_raised $before]
     puts "$tag: low route round $round: [llength $raised] nets gained wire on met4 or a via above met3: [lrange $raised 0 29]"
     if {[llength $raised] == 0} { return }
-
-    global_route -start_incremental -allow_congestion
-    foreach name $raised {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
-    global_route -end_incremental -allow_congestion
-
-    # Set the other nets' guides aside
-    set kept [dict create]
-    foreach net [$block getNets] {
-      if {[$net getName] in $raised} continue
-      set guides {}
-      foreach guide [$net getGuides] {
-        set box [$guide getBox]
-        lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
-      }
-      if {[llength $guides] > 0} {
-        dict set kept [$net getName] $guides
-        $net clearGuides
-      }
-    }
-    # Guide each raised net in one box on li1 to met3
-    # The global route still gave these nets guides on met4, with its
-    # capacity taken, and the detailed route follows a guide on met4 whatever
-    # its top layer (probe on run r17's base: 27 of 28 nets came back on
-    # met4). Each net gets the box of its cells, widened by one global-route
-    # cell on each side, on li1 to met3, as ECO 3 guides its critical nets.
-    set grid [expr {69 * [$block getDbUnitsPerMicron] / 10}]
-    foreach name $raised {
-      set net [$block findNet $name]
-      set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-      foreach term [$net getITerms] {
-        set box [[$term getInst] getBBox]
-        set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
-        set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
-      }
-      set x0 [expr {int(floor($x0 / $grid) - 1) * $grid}]; set y0 [expr {int(floor($y0 / $grid) - 1) * $grid}]
-      set x1 [expr {int(ceil($x1 / $grid) + 1) * $grid}]; set y1 [expr {int(ceil($y1 / $grid) + 1) * $grid}]
-      $net clearGuides
-      set rect [odb::Rect]
-      $rect init $x0 $y0 $x1 $y1
-      foreach {layer via} {li1 met1 met1 met1 met1 met2 met2 met2 met2 met3 met3 met3} {
-        odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
-      }
-    }
-
-    set_routing_layers -signal met1-met3 -clock met3-met4
-    set report $eco_dir/${tag}_low_drc.rpt
-    detailed_route -output_drc $report -verbose 1
-    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock met3-met4
-
-    # Put the other nets' guides back
-    dict for {name guides} $kept {
-      set net [$block findNet $name]
-      foreach guide $guides {
-        lassign $guide layer via x0 y0 x1 y1 congested jumper term
-        set rect [odb::Rect]
-        $rect init $x0 $y0 $x1 $y1
-        set copy [odb::dbGuide_create $net $layer $via $rect $congested]
-        $copy setIsJumper $jumper
-        $copy setIsConnectedToTerm $term
-      }
-    }
-
-    set violations [exec sh -c "grep -c 'violation type' $report || true"]
-    if {$violations > 0} {
-      error "$tag: low route round $round left $violations violations, see $report"
-    }
+    route_low_nets $tag $raised $eco_dir/${tag}_low_drc.rpt
   }
   set raised [nets_raised $before]
   if {[llength $raised] > 0} {
     error "$tag: after $rounds low route rounds, [llength $raised] nets still have new wire on met4 or a via above met3: $raised"
+  }
+}
+
+# Antenna repair after the low route
+# A net routed on met1 to met3 can break the antenna rule where its met4 hop
+# did not (ECO 2 on run r17's ECO 1: u_regfile/eco2_net_7 at
+# eco2_repeater_15/A, met2 side area 709.8 against 400, probe). The global
+# router's repair_antennas stopped with a segmentation fault in
+# grt::GlobalRouter::mergeSegments on the box guides of that session (probe),
+# so each round places a diode_2 itself: at the first pin that
+# check_antennas names on each net over the rule, legalized with every other
+# cell locked, joined to the net, and the net routed again on met1 to met3.
+# The revision fails when a net is still over the rule after ROUNDS rounds.
+# Needs eco_antenna_nets (flow/eco_antenna.tcl).
+proc place_low_diode {tag net pin_inst index} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+  set diode [odb::dbInst_create $block $master ${tag}_low_diode_$index]
+  lassign [$pin_inst getLocation] x y
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {$inst ne $diode && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  [$diode findITerm DIODE] connect $net
+  global_connect
+  lassign [$diode getLocation] dx dy
+  puts [format "%s: %s joins %s at %.2f %.2f, %.2f um from %s" $tag [$diode getName] [$net getName] \
+    [expr {$dx / 1000.0}] [expr {$dy / 1000.0}] [expr {(abs($dx - $x) + abs($dy - $y)) / 1000.0}] [$pin_inst getName]]
+}
+
+proc eco_repair_antennas_low {tag eco_dir rounds} {
+  set block [ord::get_db_block]
+  set report $eco_dir/${tag}_antenna.rpt
+  set index 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set over [eco_antenna_nets $report]
+    puts "$tag: low antenna round $round: [llength $over] nets over the rule: [lrange $over 0 9]"
+    if {[llength $over] == 0} { return }
+    set channel [open $report]
+    set text [read $channel]
+    close $channel
+    set first [dict create]
+    set current ""
+    foreach line [split $text "\n"] {
+      if {[regexp {^Net: (\S+)} $line -> name]} { set current $name }
+      if {[regexp {^\s*Pin:\s+(\S+)} $line -> pin] && $current ne "" && ![dict exists $first $current]} {
+        dict set first $current $pin
+      }
+    }
+    foreach name $over {
+      if {![dict exists $first $name]} {
+        error "$tag: the antenna report names no pin of $name"
+      }
+      set pin [dict get $first $name]
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "$tag: no instance for the antenna pin $pin"
+      }
+      incr index
+      place_low_diode $tag [$block findNet $name] $inst $index
+    }
+    route_low_nets $tag $over $eco_dir/${tag}_low_antenna_drc.rpt
+  }
+  set left [eco_antenna_nets $report]
+  if {[llength $left] > 0} {
+    error "$tag: [llength $left] nets over the antenna rule after $rounds rounds on met1 to met3: [lrange $left 0 9]"
   }
 }
