@@ -578,7 +578,12 @@ over the rule after them (``flow/eco_antenna.tcl``). The incremental route also
 moves wires of nets that the change leaves alone: in release run r9 it took a
 clock-gate feed net onto a met3 run at ``u_rotator/u_gate2/u_cell`` CLK (ratio
 1,937 against 400), which the earlier repair of the changed nets alone left
-for sign-off to fail. On run f1's base they gave:
+for sign-off to fail. Each script then hands its routed database to a
+session of its own (``flow/eco_finish.tcl``), which routes again on met1 to
+met3 every net that gained wire on met4 or a via above met3 since the start
+database (a net with a pin there or a clock net aside), fills the rows and
+writes the final views; the reason is under *ECO 3 layout*. On run f1's base
+they gave:
 
 ===========================================  ==============  ==============
 Figure                                       ECO 1           ECO 2
@@ -818,7 +823,10 @@ their cells widened by one global-route cell (6.9 um) on each side, on li1
 to met3: the global route had taken a rebuilt select input 245 um round the
 dense FFT area between cells 56 um apart (trial t14a, as in run r13), and
 the steps missed setup by 0.13 and 0.19 ns; with the boxes they held +0.725
-and +0.224 ns (trial t14b, on run r13's ECO 2 database). The script records every net's wire
+and +0.224 ns (trial t14b, on run r13's ECO 2 database). Any other changed
+net that the global route still takes above met3 gets the same box guide,
+since the detailed route stops on a guide above its top layer (DRT-0155:
+``hs_wdata[8]`` on run r18d's ECO 2 database). The script records every net's wire
 on met4, met5, via3 and via4 before the change and compares it after each
 route. Where a net breaks the antenna rule, the nearest free spare diode to
 its farthest load joins it, and where a new flop input has less than 0.05 ns
@@ -839,10 +847,21 @@ border moved one such net's met4 wire.
 Incremental routing on the whole database moves wires of nets that a change
 does not touch (release run r9 took a clock-gate feed net onto met3), and ECO
 1 and ECO 2 used met4 for short nets of the scaling step (run r12:
-``u_fft/u_scale_i/eco1_net_54``, 21 um). From release 1.2 both earlier
-revisions take met4's capacity out of their changed nets' guides, which in
-run r13 still left 21 of ECO 1's 148 changed nets with met4 wire, none of
-them a net that ECO 3 rewires.
+``u_fft/u_scale_i/eco1_net_54``, 21 um). Taking met4's capacity out of their
+changed nets' guides (release 1.2) still left 21 of ECO 1's 148 changed nets
+with met4 wire in run r13, and in run r17 26 changed nets and one neighbour,
+among them ``u_fft/last_re[19]`` and ``[21]``, which ECO 3 rewires, so ECO 3
+stopped. From release 1.3 the last session of ECO 1 and of ECO 2
+(``flow/eco_finish.tcl`` with ``flow/eco_low_route.tcl``) takes every net
+that gained wire on met4 or a via above met3 since the revision's start
+database, a net with a pin on those layers or a clock net aside, guides it
+in one box on li1 to met3 (its cells' box widened by one global-route cell),
+sets the other nets' guides aside, routes it with met3 as the top layer and
+puts the other guides back. It must be the first detailed route of its
+session, since the router keeps the top layer of a session's first route: in
+ECO 1's own session the same route left 4 of 28 nets on met4 after three
+rounds. The revision fails when such a net remains after two rounds, when a
+round leaves a violation or when a net is over the antenna rule after it.
 
 In run r13 an earlier edit of the steps, which forced only the saturation
 select, kept every held layer and cell and met setup, but sign-off's

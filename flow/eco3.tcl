@@ -599,6 +599,31 @@ puts "eco3: spares taken: $taken"
 # takes tile-border pin nets off moved one such net's met4 wire. A net over
 # the antenna rule gets the nearest free spare diode, and a new flop input
 # under 0.05 ns of hold a spare buf_4, and the nets are routed again.
+# One guide on li1 to met3 over a net's cells
+# The box of the net's cells, widened by a global-route cell on each side.
+# Returns its width and height in um.
+proc box_guide {net} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [expr {69 * $dbu / 10}]
+  set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+  foreach term [$net getITerms] {
+    set box [[$term getInst] getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+  }
+  set x0 [expr {int(floor($x0 / $grid) - 1) * $grid}]; set y0 [expr {int(floor($y0 / $grid) - 1) * $grid}]
+  set x1 [expr {int(ceil($x1 / $grid) + 1) * $grid}]; set y1 [expr {int(ceil($y1 / $grid) + 1) * $grid}]
+  $net clearGuides
+  set rect [odb::Rect]
+  $rect init $x0 $y0 $x1 $y1
+  foreach {layer via} {li1 met1 met1 met1 met1 met2 met2 met2 met2 met3 met3 met3} {
+    odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
+  }
+  return [list [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+}
+
 set_global_routing_layer_adjustment met4 1.0
 set rounds 4
 for {set round 1} {$round <= $rounds} {incr round} {
@@ -615,26 +640,28 @@ for {set round 1} {$round <= $rounds} {incr round} {
   # cells widened by a global-route cell on each side, so that the detailed
   # route finds the short way where tracks are free (trial t14b: +0.725 and
   # +0.224 ns).
-  set grid [expr {69 * $dbu / 10}]
   foreach name $critical_nets {
     set net [$block findNet $name]
     if {$net eq "NULL" || [$net getName] ni $changed} continue
-    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
-    foreach term [$net getITerms] {
-      set box [[$term getInst] getBBox]
-      set x0 [expr {min($x0, [$box xMin])}]; set y0 [expr {min($y0, [$box yMin])}]
-      set x1 [expr {max($x1, [$box xMax])}]; set y1 [expr {max($y1, [$box yMax])}]
+    lassign [box_guide $net] width height
+    puts [format "eco3: round %d, %s guided in a box of %.1f x %.1f um" $round $name $width $height]
+  }
+
+  # Box guides for the other changed nets that the global route took onto met4
+  # met4 has no capacity for them, but the global route can still overflow
+  # onto it, and the detailed route, whose top layer is met3, then stops on
+  # the guide (DRT-0155: hs_wdata[8] on the ECO 2 database of run r18d).
+  # Such a net gets the same box guide on li1 to met3.
+  foreach name $changed {
+    if {$name in $critical_nets} continue
+    set net [$block findNet $name]
+    set high 0
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] ni {li1 met1 met2 met3}} { set high 1 }
     }
-    set x0 [expr {int(floor($x0 / $grid) - 1) * $grid}]; set y0 [expr {int(floor($y0 / $grid) - 1) * $grid}]
-    set x1 [expr {int(ceil($x1 / $grid) + 1) * $grid}]; set y1 [expr {int(ceil($y1 / $grid) + 1) * $grid}]
-    $net clearGuides
-    set rect [odb::Rect]
-    $rect init $x0 $y0 $x1 $y1
-    foreach {layer via} {li1 met1 met1 met1 met1 met2 met2 met2 met2 met3 met3 met3} {
-      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $via] $rect 0
-    }
-    puts [format "eco3: round %d, %s guided in a box of %.1f x %.1f um" $round $name \
-      [expr {($x1 - $x0) / double($dbu)}] [expr {($y1 - $y0) / double($dbu)}]]
+    if {!$high} continue
+    lassign [box_guide $net] width height
+    puts [format "eco3: round %d, %s had a guide above met3, guided in a box of %.1f x %.1f um" $round $name $width $height]
   }
   set_routing_layers -signal met1-met3 -clock met3-met4
   detailed_route -output_drc $eco_dir/eco3_drc.rpt -verbose 1
