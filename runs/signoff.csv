@@ -29,20 +29,20 @@ salp_pfb_eco1,synth_cells,44960
 salp_pfb_eco1,timed_endpoints,36290
 salp_pfb_eco1,wire_length_um,2.53078e+06
 salp_pfb_eco2,bench_frame_cycles,256
-salp_pfb_eco2,cell_area_um2,487499
+salp_pfb_eco2,cell_area_um2,487526
 salp_pfb_eco2,core_area_um2,4.86316e+06
 salp_pfb_eco2,die_area_um2,4.96654e+06
 salp_pfb_eco2,eco_cells,57
 salp_pfb_eco2,excepted_endpoints,1452
 salp_pfb_eco2,exceptions,14
-salp_pfb_eco2,hold_slack_ns,0.094385
+salp_pfb_eco2,hold_slack_ns,0.093576
 salp_pfb_eco2,max_delays_ns,13.333
 salp_pfb_eco2,period_ns,13.333
-salp_pfb_eco2,power_mw,119.702
-salp_pfb_eco2,setup_slack_ns,0.418533
+salp_pfb_eco2,power_mw,119.707
+salp_pfb_eco2,setup_slack_ns,0.275833
 salp_pfb_eco2,synth_cells,45288
 salp_pfb_eco2,timed_endpoints,36352
-salp_pfb_eco2,wire_length_um,2.54431e+06
+salp_pfb_eco2,wire_length_um,2.54452e+06
 salp_pfb_eco3,bench_frame_cycles,256
 salp_pfb_eco3,cell_area_um2,487098
 salp_pfb_eco3,core_area_um2,4.86316e+06
