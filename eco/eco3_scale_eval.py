@@ -13,7 +13,13 @@ import numpy as np
 net_file, step = sys.argv[1], sys.argv[2]
 bus = 'last_re' if step == 'i' else 'last_im'
 txt = open(net_file).read()
-TRUNC_NETS = ('eco3_trunc_3', 'eco3_trunc_fft_n')
+# trunc reaches the steps on the last repeater's output, eco3_trunc_N, where N
+# is the repeater count that flow/eco3.tcl chose for the run (3 in run r15,
+# 2 in run r18d), and inverted on eco3_trunc_fft_n. A netlist without them
+# (ECO 2's, in the self-test) is evaluated as it is and fails on its function.
+hops = [int(n) for n in re.findall(r'\beco3_trunc_(\d+)\b', txt)]
+TRUNC_LAST = f'eco3_trunc_{max(hops)}' if hops else 'eco3_trunc_1'
+TRUNC_NETS = (TRUNC_LAST, 'eco3_trunc_fft_n')
 cells = {}
 drivers = {}
 for m, n, c in re.findall(r'\n\s*sky130_fd_sc_hd__(\w+)\s+(\\?\S+)\s*\((.*?)\);', txt, re.S):
@@ -53,7 +59,7 @@ def fn(m, p):
 def evaluate(cells, trunc):
     val = {f'u_fft/{bus}[{b}]': ((x >> b) & 1).astype(bool) for b in range(22)}
     val['T'] = np.full(N, bool(trunc)); val['TN'] = ~val['T']
-    val['eco3_trunc_3'] = val['T']; val['eco3_trunc_fft_n'] = val['TN']
+    val[TRUNC_LAST] = val['T']; val['eco3_trunc_fft_n'] = val['TN']
     val['LOW'] = np.zeros(N, bool)
     pending = dict(cells)
     while pending:
