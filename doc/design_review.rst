@@ -360,7 +360,8 @@ layout*). The plan was read once for faults before work began, and rows M1
 to M5 are that reading's findings. A trial of ECO 3's layout on run r12's ECO
 2 database, with 23 spare cells placed there by a probe, found rows T1 to T6,
 and run r13 rows T7 and T8, trial t14a row T9, and the release run r15
-rows T10 and T11.
+rows T10 and T11. Release 1.3's layouts of ECO 1, ECO 2 and ECO 3 (runs r17
+and r18d) found rows T12 and T13.
 A reader who had only the requirements and the changed specification then
 tried to break the spare plan and ECO 3, and rows R1 to R13 are that reading's
 cases, with the check made of each. Run r13 is the first development build of the
@@ -411,7 +412,7 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - high
      - In run r12, ECO 1 had put ``u_fft/u_scale_i/eco1_net_54`` (21 um) and the select net on met4, so the trial could clear neither pair of select inputs without changing met4.
      - ECO 1 and ECO 2 give met4 no capacity for their changed nets' guides. ECO 3 picks the first pair of select inputs whose nets are off the held layers and fails when none is.
-     - Run r13: ECO 1 still put 21 of its 148 changed nets on met4, none of them a net that ECO 3 rewires, so the fix narrows the case and does not close it. Run r14: 22 of ECO 1's 148 and 5 of ECO 2's 95 changed nets have met4 wire, none of them a net that ECO 3 rewires. Run r17, on the base laid out again for the mended sample writer: ECO 1's route put ``u_fft/last_re[19]`` and ``u_fft/last_re[21]``, two of the scaling step's inputs that ECO 3 rewires, on met4 (two and one segments; both are short met1 nets in the base), and ECO 3's layout stopped. Open.
+     - Run r13: ECO 1 still put 21 of its 148 changed nets on met4, none of them a net that ECO 3 rewires, so the fix narrows the case and does not close it. Run r14: 22 of ECO 1's 148 and 5 of ECO 2's 95 changed nets have met4 wire, none of them a net that ECO 3 rewires. Run r17, on the base laid out again for the mended sample writer: ECO 1's route put ``u_fft/last_re[19]`` and ``u_fft/last_re[21]``, two of the scaling step's inputs that ECO 3 rewires, on met4 (two and one segments; both are short met1 nets in the base), and ECO 3's layout stopped. From commit 842285b a session of their own routes every net that gained met4 wire again on met1 to met3 (row T12). Run r18d, on run r17's base: ECO 1 took its 27 such nets off met4 and adds met4, met5, via3 or via4 wire to no net of the base, ECO 2 took its five off, and ECO 3 found none of its nets on a held layer and was laid out. Closed.
    * - T3
      - high
      - With every other wire held, the router left three violations against FFT nets beside the scaling steps through 40 iterations.
@@ -432,6 +433,16 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - The held session's Tcl commands ran from Python, whose call returns on an error, so a failed global route went on to a route that wrote no report.
      - Each command runs under ``catch`` and raises in Python, and the layout fails without a violation report.
      - The trial.
+   * - T12
+     - high
+     - ECO 1 and ECO 2 route with met4 as the top layer, and taking met4's capacity out of their guides does not keep their nets off it (row T2). Routing the nets again on met1 to met3 in the same session left 4 of 28 nets on met4 after three rounds, because the router keeps the top layer of the session's first detailed route.
+     - Each revision hands its routed database to a session of its own (``flow/eco_finish.tcl``), whose first detailed route takes every net that gained wire on met4 or a via above met3 since the start database, guides it in one box on li1 to met3 with the other nets' guides set aside, and routes it with met3 as the top layer (``flow/eco_low_route.tcl``). The revision fails when such a net remains.
+     - Probe on run r17's ECO 1 database: a session of its own routed all 27 nets on met1 to met3 in one round. Run r18d (commit 842285b on a copy of run r17's base): ECO 1 took 27 nets off met4, and its database adds no wire on met4, met5, via3 or via4 to any net of the base; ECO 2 took 5 (two of them ECO 1's nets that ECO 2's route had moved). Run r18, a clean clone with 842285b, gave ECO 1's database byte for byte.
+   * - T13
+     - medium
+     - A net routed on met1 to met3 in place of its met4 hop can break the antenna rule (ECO 2's ``u_regfile/eco2_net_7``, met2 side area 709.8 against 400), and ``repair_antennas`` stopped with a segmentation fault in ``grt::GlobalRouter::mergeSegments`` in the finish session.
+     - The finish session places a diode_2 at the first pin that ``check_antennas`` names, legalized with every other cell locked, joins it to the net and routes the net again on met1 to met3, up to three rounds.
+     - Run r18d: one diode, 2.7 um from ``eco2_repeater_15``, and no net over the rule after one round; sign-off's ``antenna`` on ECO 2 (run r18r).
    * - R1
      - high
      - Gating the select input S alone leaves the chosen data input live, so negative or positive values would saturate with the select at 1.
@@ -441,7 +452,7 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - high
      - A base net that ECO 3 taps (core reset, ``req_wdata[8]``, the CTRL decode) may carry met4, and ECO 3 then stops.
      - Not fixed: routing only the new branch with the net's old wire held is not built. The layout fails with the net's name.
-     - Runs r13 and r14: none of the base nets that ECO 3 rewires had wire on a held layer. Run r17: the layout stopped on ``u_fft/last_re[19]``, a net that ECO 1 had routed onto met4 (row T2). Open.
+     - Runs r13 and r14: none of the base nets that ECO 3 rewires had wire on a held layer. Run r17: the layout stopped on ``u_fft/last_re[19]``, a net that ECO 1 had routed onto met4 (row T2). From commit 842285b ECO 1 and ECO 2 add no met4 wire (rows T2 and T12), and in run r18d none of the nets that ECO 3 rewires had wire on a held layer. A base net that ECO 3 taps with met4 wire of the base's own route would still stop it. Open.
    * - R3
      - high
      - The gate plan depends on ECO 1's mapping (mux2i with and2 and nor2 inputs) and on net names.

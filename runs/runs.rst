@@ -169,6 +169,21 @@ r17r   8359f8b  --record on copies of       +0.540 (7)   0.000   +0.097  −    
                 r17's base, ECO 1 and
                 ECO 2, one at a time:
                 each SIGNOFF PASS
+r18    842285b  make signoff --release      −            −       −       0           −      as r17              −
+                from an empty build of
+                71ea7b1, pulled to
+                842285b in the closure:
+                base equal to r17's,
+                stopped after ECO 1
+r18d   a4248f6  make eco1, eco2 and eco3    −            −       −       −           −      +104, +84 and +0    −
+                on a copy of r17's base:
+                ECO 1 and ECO 2 kept off
+                met4, ECO 3 laid out
+r18r   a4248f6  --record on r18d's ECO 1,   +0.248 (7)   0.000   +0.092  −           0      as r18d             as r18d
+                ECO 2 and ECO 3, one at a
+                time: ECO 1 and ECO 2
+                SIGNOFF PASS, ECO 3 FAIL
+                (electrical)
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -197,7 +212,7 @@ the layout takes.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r15_release.rst`` (r15 and r15s), ``r17_release.rst`` (r16, r16d, r17 and r17r), ``r12_release.rst`` (r10 to
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r15_release.rst`` (r15 and r15s), ``r17_release.rst`` (r16, r16d, r17 and r17r), ``r18_eco.rst`` (r18, r18d and r18r), ``r12_release.rst`` (r10 to
 r12r). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 to run r15s the RTL is that of commit 137ab82, from run r16 on that
 of commit c82e970, and the commit column gives the flow scripts that made the

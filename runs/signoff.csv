@@ -44,17 +44,17 @@ salp_pfb_eco2,synth_cells,45288
 salp_pfb_eco2,timed_endpoints,36352
 salp_pfb_eco2,wire_length_um,2.54452e+06
 salp_pfb_eco3,bench_frame_cycles,256
-salp_pfb_eco3,cell_area_um2,487098
+salp_pfb_eco3,cell_area_um2,487526
 salp_pfb_eco3,core_area_um2,4.86316e+06
 salp_pfb_eco3,die_area_um2,4.96654e+06
 salp_pfb_eco3,eco_cells,0
 salp_pfb_eco3,excepted_endpoints,1462
 salp_pfb_eco3,exceptions,14
-salp_pfb_eco3,hold_slack_ns,0.100508
+salp_pfb_eco3,hold_slack_ns,0.09586
 salp_pfb_eco3,max_delays_ns,13.333
 salp_pfb_eco3,period_ns,13.333
-salp_pfb_eco3,power_mw,119.87
-salp_pfb_eco3,setup_slack_ns,0.252578
-salp_pfb_eco3,synth_cells,44857
-salp_pfb_eco3,timed_endpoints,36345
-salp_pfb_eco3,wire_length_um,2.55739e+06
+salp_pfb_eco3,power_mw,119.719
+salp_pfb_eco3,setup_slack_ns,0.248127
+salp_pfb_eco3,synth_cells,44995
+salp_pfb_eco3,timed_endpoints,36357
+salp_pfb_eco3,wire_length_um,2.54916e+06
