@@ -164,7 +164,7 @@ left them among them.
 The own steps of each revision ran one after another on run r18d's builds
 (``make eco1-scan-sim`` and the rest of the list that ``scripts/run_signoff.sh``
 runs per revision, then ECO 3's own steps): ECO 1 15 of 15 and ECO 2 15 of 15
-passed; ECO 3 20 of 21 on their first run: ``make eco3-scale-eval`` stopped, because the evaluator took the name of the net that carries trunc to the scaling steps from run r15's three repeaters (``eco3_trunc_3``) and this layout has two. With the name taken from the netlist (``eco/eco3_scale_eval.py``, same commit as this record) it passed on both steps at both selects, and its self-test still fails ECO 2's netlist.
+passed; ECO 3 20 of 21 on their first run: ``make eco3-scale-eval`` stopped, because the evaluator took the name of the net that carries trunc to the scaling steps from run r15's three repeaters (``eco3_trunc_3``) and this layout has two. With the name taken from the netlist (``eco/eco3_scale_eval.py``, commit 99e3e8c) it passed on both steps at both selects, and its self-test still fails ECO 2's netlist.
 
 What was not run
 ----------------

@@ -148,7 +148,7 @@ The own steps of the three revisions ran on run r18d's builds, one after
 another outside `make signoff`: ECO 1 15 of 15 and ECO 2 15 of 15 passed
 (scan shift and four-state simulations with their self-tests, outline,
 corridor, port skew, SRAM read capture, spares and their self-tests, hand-off
-views), and ECO 3 20 of 21 on their first run: `make eco3-scale-eval` stopped, because the evaluator took the name of the net that carries trunc to the scaling steps from run r15's three repeaters (`eco3_trunc_3`) and this layout has two. With the name taken from the netlist (`eco/eco3_scale_eval.py`, same commit as this record) it passed on both steps at both selects, and its self-test still fails ECO 2's netlist.
+views), and ECO 3 20 of 21 on their first run: `make eco3-scale-eval` stopped, because the evaluator took the name of the net that carries trunc to the scaling steps from run r15's three repeaters (`eco3_trunc_3`) and this layout has two. With the name taken from the netlist (`eco/eco3_scale_eval.py`, commit 99e3e8c) it passed on both steps at both selects, and its self-test still fails ECO 2's netlist.
 
 What is open:
 
