@@ -396,28 +396,90 @@ rewire $read_data D $read_next
 set hold_pins [list "[$flop getName]/D" "[$read_data getName]/D"]
 
 # Carry trunc to the FFT output
-# Repeaters go in at most every 800 um of straight distance, so that each
-# met3 run stays within the antenna rule into a buf_8 input, and the last
-# one drives the local loads.
+# A buf_8 beside the inverter drives the run, so that the inverter's load is
+# the hold mux, the read gate and one buf_8 input. (Run r18r: with the first
+# buf_8 aimed at the run's midpoint and taken 282 um from it, the inv_2 drove
+# 215.6 fF at 1.537 ns of slew, over the slow corner's limits.) Another
+# buf_8 drives the local loads at the FFT output. Between the two, the chain
+# is the shortest one through free buf_8 spares whose hops, counted as
+# straight distance between cell centres, are at most 800 um each, so that
+# each met1 to met3 run stays within the antenna rule into a buf_8 input;
+# each hop adds 100 um to the length compared, so that a chain of fewer hops
+# wins among equal lengths. The spares stand where the base placed them and
+# leave gaps over the SRAMs, so a repeater aimed at an equal share of a
+# straight line can fall far from the line.
+set hop_limit [expr {800.0 * $dbu}]
+set hop_cost [expr {100.0 * $dbu}]
 lassign [centre [dict get $scale i select]] ix iy
 lassign [centre [dict get $scale q select]] qx qy
 set fft_x [expr {($ix + $qx) / 2}]
 set fft_y [expr {($iy + $qy) / 2}]
 lassign [centre $inverter] sx sy
 set distance [expr {abs($fft_x - $sx) + abs($fft_y - $sy)}]
-set hops [expr {max(1, int(ceil($distance / (800.0 * $dbu))))}]
+set first_repeater [take_spare buf8 $sx $sy]
+set last_repeater [take_spare buf8 $fft_x $fft_y]
+set candidates [list $first_repeater $last_repeater]
+dict for {name cluster} $spare_cluster {
+  if {![regexp {^spare_c[0-9]+_buf8_[0-9]+$} $name] || $name in $taken} continue
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [spare_free $inst]} { lappend candidates $inst }
+}
+proc hop_length {a b} {
+  lassign [centre $a] ax ay
+  lassign [centre $b] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+# Dijkstra from the first repeater to the last
+set cost [dict create $first_repeater 0]
+set previous [dict create]
+set open [list $first_repeater]
+set done {}
+while {[llength $open] > 0} {
+  set here [lindex $open 0]
+  foreach node $open {
+    if {[dict get $cost $node] < [dict get $cost $here]} { set here $node }
+  }
+  set open [lsearch -all -inline -not -exact $open $here]
+  lappend done $here
+  if {$here eq $last_repeater} break
+  foreach node $candidates {
+    if {$node in $done} continue
+    set length [hop_length $here $node]
+    if {$length > $hop_limit} continue
+    set total [expr {[dict get $cost $here] + $length + $hop_cost}]
+    if {![dict exists $cost $node] || $total < [dict get $cost $node]} {
+      dict set cost $node $total
+      dict set previous $node $here
+      if {$node ni $open} { lappend open $node }
+    }
+  }
+}
+if {![dict exists $previous $last_repeater]} {
+  error "eco3: no chain of free buf_8 spares with hops of at most 800 um joins [$first_repeater getName] to [$last_repeater getName]"
+}
+set chain [list $last_repeater]
+while {[lindex $chain 0] ne $first_repeater} {
+  set chain [linsert $chain 0 [dict get $previous [lindex $chain 0]]]
+}
 set source $trunc
-for {set hop 1} {$hop <= $hops} {incr hop} {
-  set tx [expr {$sx + ($fft_x - $sx) * $hop / $hops}]
-  set ty [expr {$sy + ($fft_y - $sy) * $hop / $hops}]
-  set repeater [take_spare buf8 $tx $ty]
+set hop 0
+set hop_lengths {}
+foreach repeater $chain {
+  if {$repeater ni [list $first_repeater $last_repeater]} {
+    lappend taken [$repeater getName]
+    puts "eco3: took [$repeater getName] ([[$repeater getMaster] getName]) as a trunc repeater"
+  }
+  if {$hop > 0} {
+    lappend hop_lengths [format %.0f [expr {[hop_length [lindex $chain [expr {$hop - 1}]] $repeater] / double($dbu)}]]
+  }
+  incr hop
   set output [new_net eco3_trunc_$hop]
   rewire $repeater A $source
   rewire $repeater X $output
   set source $output
 }
 set trunc_fft $source
-puts [format "eco3: trunc runs %.0f um to the FFT output through %d repeaters" [expr {$distance / double($dbu)}] $hops]
+puts [format "eco3: trunc runs %.0f um to the FFT output through %d repeaters, hops of %s um" [expr {$distance / double($dbu)}] [llength $chain] [join $hop_lengths ", "]]
 set trunc_fft_n [new_net eco3_trunc_fft_n]
 set fft_inverter [take_spare inv $fft_x $fft_y]
 rewire $fft_inverter A $trunc_fft
