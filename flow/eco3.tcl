@@ -397,10 +397,10 @@ set hold_pins [list "[$flop getName]/D" "[$read_data getName]/D"]
 
 # Carry trunc to the FFT output
 # A buf_8 beside the inverter drives the run, so that the inverter's load is
-# the hold mux, the read gate and one buf_8 input. (Run r18r: with the first
-# buf_8 aimed at the run's midpoint and taken 282 um from it, the inv_2 drove
-# 215.6 fF at 1.537 ns of slew, over the slow corner's limits.) Another
-# buf_8 drives the local loads at the FFT output. Between the two, the chain
+# the hold mux, the read gate and one buf_8 input, well inside the inv_2's
+# capacitance and slew limits at the slow corner; an inv_2 cannot drive a
+# hop of several hundred um within them. Another buf_8 drives the local
+# loads at the FFT output. Between the two, the chain
 # is the shortest one through free buf_8 spares whose hops, counted as
 # straight distance between cell centres, are at most 800 um each, so that
 # each met1 to met3 run stays within the antenna rule into a buf_8 input;
