@@ -53,8 +53,8 @@ salp_pfb_eco3,exceptions,14
 salp_pfb_eco3,hold_slack_ns,0.09586
 salp_pfb_eco3,max_delays_ns,13.333
 salp_pfb_eco3,period_ns,13.333
-salp_pfb_eco3,power_mw,119.719
-salp_pfb_eco3,setup_slack_ns,0.248127
+salp_pfb_eco3,power_mw,119.722
+salp_pfb_eco3,setup_slack_ns,0.252484
 salp_pfb_eco3,synth_cells,44995
 salp_pfb_eco3,timed_endpoints,36357
-salp_pfb_eco3,wire_length_um,2.54916e+06
+salp_pfb_eco3,wire_length_um,2.54962e+06
