@@ -360,8 +360,8 @@ layout*). The plan was read once for faults before work began, and rows M1
 to M5 are that reading's findings. A trial of ECO 3's layout on run r12's ECO
 2 database, with 23 spare cells placed there by a probe, found rows T1 to T6,
 and run r13 rows T7 and T8, trial t14a row T9, and the release run r15
-rows T10 and T11. Release 1.3's layouts of ECO 1, ECO 2 and ECO 3 (runs r17
-and r18d) found rows T12 and T13.
+rows T10 and T11. Release 1.3's layouts of ECO 1, ECO 2 and ECO 3 (runs r17,
+r18d and r18r) found rows T12 to T14.
 A reader who had only the requirements and the changed specification then
 tried to break the spare plan and ECO 3, and rows R1 to R13 are that reading's
 cases, with the check made of each. Run r13 is the first development build of the
@@ -443,6 +443,11 @@ which the fixes of rows T7 to T9 were built and measured (record of run r14).
      - A net routed on met1 to met3 in place of its met4 hop can break the antenna rule (ECO 2's ``u_regfile/eco2_net_7``, met2 side area 709.8 against 400), and ``repair_antennas`` stopped with a segmentation fault in ``grt::GlobalRouter::mergeSegments`` in the finish session.
      - The finish session places a diode_2 at the first pin that ``check_antennas`` names, legalized with every other cell locked, joins it to the net and routes the net again on met1 to met3, up to three rounds.
      - Run r18d: one diode, 2.7 um from ``eco2_repeater_15``, and no net over the rule after one round; sign-off's ``antenna`` on ECO 2 (run r18r).
+   * - T14
+     - high
+     - ECO 3's trunc inverter (an inv_2 spare) drove the first hop of the run to the FFT output itself, and the buf_8 aimed at the run's midpoint was taken 282.1 um from that point, over an SRAM: 215.6 fF against the inv_2's 209.7 fF limit at 1.537 ns of slew, and sign-off's ``electrical`` failed at the slow corner (run r18r).
+     - The run starts at a buf_8 spare beside the inverter and ends at the one nearest the FFT output; between them the script takes the shortest chain of free buf_8 spares whose hops are at most 800 um, centre to centre, and stops when there is none (commit 579570e).
+     - Run r19d on run r18d's ECO 2: ``spare_c30_buf8_0`` (3.0 um from the inverter), ``spare_c34_buf8_0`` and ``spare_c51_buf8_0``, hops of 711 and 774 um, no net over the antenna rule. Run r19r: sign-off's ``electrical`` passes (28 of 28 items) and ``salp_pfb_eco3`` gives SIGNOFF PASS.
    * - R1
      - high
      - Gating the select input S alone leaves the chosen data input live, so negative or positive values would saturate with the select at 1.
