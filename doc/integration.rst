@@ -8,12 +8,9 @@ rounding and saturation at the FFT output, ECO 2 on top of it with the
 sticky saturation flags in STATUS, and ECO 3 on top of ECO 2 with a CTRL bit
 that selects the base's truncation, made from spare cells in metal only
 (*Revisions* in the specification). Each revision has its own sign-off
-configuration. Release 1.3 mends the sample writer. Its base (commit
-8359f8b) gave SIGNOFF PASS under the release bars in run r17. ECO 1 and ECO
-2, laid out on that base by the scripts of commit a4248f6 (run r18d), gave
-SIGNOFF PASS in run r18r, not yet in one clean release run; ECO 3 failed
-sign-off's ``electrical`` check there, so release 1.3 has no signed-off ECO
-3 yet. The
+configuration. Release 1.3 mends the sample writer. Its four revisions
+gave SIGNOFF PASS under the release bars in one clean release run, run
+r19. The
 README says what is signed off and what is open, with the run and commit of
 each figure. ``make
 handoff`` builds the hand-off views of every revision that has a routed
@@ -50,8 +47,7 @@ The block's supply pins are its met5 horizontal straps, which are part of the
 chip grid. Connect the chip grid to them on met5.
 
 Sign-off gives each revision's power at the typical corner (tt_025C_1v80)
-on the testbench's workload run: the base's in run r17, ECO 1's, ECO 2's and
-ECO 3's in run r18r. The activity comes from a simulation without cell
+on the testbench's workload run, here from run r19. The activity comes from a simulation without cell
 delays, and glitch power is not included. Each SRAM is charged with the power
 of the macro's typical-only Liberty view plus the 5 mW per SRAM that the
 specification assumes, so the power figures are estimates. The static drop
@@ -59,8 +55,7 @@ inside the block is computed at that power with ideal supplies on every met5
 strap, not with the chip's bumps, and is an estimate as well.
 
 ============================  ==========  ==========  ==========  ==========
-Figure (estimates)            Base (r17)  ECO 1       ECO 2       ECO 3
-                                          (r18r)      (r18r)      (r18r)
+Figure (estimates)            Base        ECO 1       ECO 2       ECO 3
 ============================  ==========  ==========  ==========  ==========
 Power, total                  119.63 mW   119.67 mW   119.71 mW   119.72 mW
 Power in the nine SRAMs       71.15 mW    71.15 mW    71.15 mW    71.15 mW
@@ -73,9 +68,8 @@ Release 1.1's base read 118.67 mW in run r12. Release 1.2's base reads
 1.12 mW more: 0.79 mW in the clock network and 0.41 mW in the flip-flops,
 which now include 118 clocked spare flops, against 0.08 mW less in the
 combinational cells (sign-off's power groups of runs r12 and r15). Release
-1.2's ECO 3 read 119.87 mW in run r15. Run r17 gave 0.625 mV (0.035%) on
-VPWR for the base, ECO 1 and ECO 2; run r18r's figures above are sign-off's
-worst rail.
+1.2's ECO 3 read 119.87 mW in run r15. The drop figures above are
+sign-off's worst rail.
 
 The 3% drop limit of the specification holds on each rail and is shared
 between the block and the chip grid above it. Agree the split before the chip
@@ -217,7 +211,7 @@ constraint.
   metal and via layers only (met1 to met3 and the vias below met3): a mask
   change of ECO 2 on li1, met1, met2, met3 and their vias, with met4, met5,
   via3, via4 and every placement as ECO 2 left them. In release 1.3 it takes
-  20 spare cells and rewires 42 nets (run r18d).
+  21 spare cells and rewires 43 nets (run r19).
 
 Spare cells
 -----------

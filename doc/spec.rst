@@ -778,9 +778,12 @@ The script takes each spare nearest to the cells that it joins:
   ``trunc``. A spare nor2 of the decode's address inputs gives the CTRL hit of
   a read, and a spare a21o puts ``trunc`` into bit 8 of ``reg_rdata`` beside
   ECO 2's term.
-- ``trunc`` runs to the FFT output through spare buf_8 repeaters, one at most
-  every 800 um of straight distance, so that each met3 run stays within the
-  antenna rule into a buf_8 input, and the last repeater and an inverter give
+- ``trunc`` runs to the FFT output through spare buf_8 repeaters: the first
+  beside the inverter, so that the inverter drives only the hold mux, the
+  read gate and one buf_8 input, and the last nearest the FFT output, with the
+  shortest chain of free buf_8 spares between them whose hops are at most
+  800 um, centre to centre, so that each met1 to met3 run stays within the
+  antenna rule into a buf_8 input. The last repeater and an inverter give
   ``trunc`` and its complement beside the scaling steps.
 - Each scaling step must give bits 19:4 of its input, and no saturation,
   while ``trunc`` is 1. ECO 1's mapping of the step reads the top bits of its

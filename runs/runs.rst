@@ -184,6 +184,18 @@ r18r   a4248f6  --record on r18d's ECO 1,   +0.248 (7)   0.000   +0.092  −    
                 time: ECO 1 and ECO 2
                 SIGNOFF PASS, ECO 3 FAIL
                 (electrical)
+r19d   579570e  make eco3 on r18d's ECO 2:   −            −       −       −           −      +0 (21 spares)      −
+                trunc run from a buf_8
+                beside its inverter
+r19r   579570e  --record on r19d's ECO 3:   +0.252 (7)   0.000   +0.096  −           0      as r18d             as r18d
+                SIGNOFF PASS
+r19    3b1711b  make signoff --release      +0.540 (7)   0.000   +0.097  0           0      50,875 placed (9)   486,104 um2, 45.29%
+                from an empty build of
+                d457626, pulled to
+                3b1711b before its ECO
+                stage: base, ECO 1, ECO
+                2 and ECO 3 SIGNOFF
+                PASS, release 1.3
 =====  =======  ==========================  ===========  ======  ======  ==========  =====  ==================  ==================
 
 (1) After the clock tree, in the flow's constraints, on a scan-enable path
@@ -212,7 +224,7 @@ the layout takes.
 Records: ``s1_synthesis.rst``, ``p1_placement.rst`` (which also covers g1),
 ``c1_clock_tree.rst`` (c1 and the clock tree and global route of c2) and
 ``c2_signoff.rst``, ``d_closure.rst`` (d1 to d3), ``e1_closure.rst`` (e1 and
-f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r15_release.rst`` (r15 and r15s), ``r17_release.rst`` (r16, r16d, r17 and r17r), ``r18_eco.rst`` (r18, r18d and r18r), ``r12_release.rst`` (r10 to
+f1), ``eco_revisions.rst`` (eco1 and eco2), ``r1_release.rst`` (r1 and r2), ``r3_release.rst`` (r3, r3a and r3b), ``r4_release.rst`` (r3c, r4, r5 and r5b), ``r6_release.rst`` (r5c, r5d, r6, r6r, r7 and trial t8), ``r9_release.rst`` (r6x, r9, r9b and r9c), ``r13_spares.rst`` (r13a, r13, r13r and trial t13), ``r14_eco3.rst`` (trials t14a and t14b, r14, r14r and r14c), ``r15_release.rst`` (r15 and r15s), ``r17_release.rst`` (r16, r16d, r17 and r17r), ``r18_eco.rst`` (r18, r18d and r18r), ``r19_release.rst`` (r19d, r19r and r19), ``r12_release.rst`` (r10 to
 r12r). From run c1 on, timing is at both corners with propagated clocks. From
 run p1 to run r15s the RTL is that of commit 137ab82, from run r16 on that
 of commit c82e970, and the commit column gives the flow scripts that made the
